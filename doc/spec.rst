@@ -255,7 +255,7 @@ The place pass collects pairs into staging words, one for each bin and class.
 A full staging word joins a queue for the pair memory's single write port, and
 the place pass stalls while the queue cannot take the words of one more cycle.
 A staging word owns the fields of its word that belong to its class, and writes
-them all with the write mask, so unused fields are written invalid. After the
+them all with the write mask, so unused fields are written as zeros. After the
 place pass every partly filled staging word is flushed in the same way.
 
 Stage A of event *e* ends when the place passes and flushes of all four strips
