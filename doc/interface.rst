@@ -308,8 +308,11 @@ Where requests meet
      - ``cand_tready`` and ``rho_ready`` fall with the reset, so no word moves
        on that edge; an event in flight is lost without ``out_tlast``
    * - a register access while ``rst_n`` holds the core
-     - the request waits, and is served in the first cycles after the reset
-       ends
+     - the request waits, and is served 64 ``clk`` cycles after the reset
+       ends, so that the request synchronizer has settled
+   * - ``rst_n`` asserted while an access is in flight in the core
+     - the access may be made again after the reset, always with its complete
+       address and data, and ``reg_ack`` rises once
    * - ``reg_rst_n`` asserted during an access
      - ``reg_ack`` falls and the request is forgotten. A write that had already
        reached the core stays, with its complete address and data; one that had

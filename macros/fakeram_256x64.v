@@ -2,7 +2,6 @@
 module fakeram_256x64 (
   output reg  [63:0] rd_out,
   input  wire [63:0] wd_in,
-  input  wire [63:0] w_mask_in,
   input  wire [7:0]  addr_in,
   input  wire        we_in,
   input  wire        ce_in,
@@ -24,7 +23,7 @@ module fakeram_256x64 (
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        mem[addr_in] <= (mem[addr_in] & ~w_mask_in) | (wd_in & w_mask_in);
+        mem[addr_in] <= wd_in;
         rd_out <= ~mem[addr_in];
       end else begin
         rd_out <= mem[addr_in];

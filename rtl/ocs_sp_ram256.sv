@@ -26,7 +26,6 @@ module ocs_sp_ram256 (
     .we_in     (write_enable),
     .addr_in   (address),
     .wd_in     (write_data),
-    .w_mask_in ({64{1'b1}}),
     .rd_out    (read_data)
   );
 
