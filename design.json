@@ -60,8 +60,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=overflow",
+      "+test=empty",
+      "+test=rho_slip",
+      "+test=reset_core +seed=5",
+      "+test=reset_reg +seed=2",
+      "+test=registers +seed=3",
+      "+test=clustered",
+      "+test=repeat_positions",
+      "+test=edges +seed=4",
+      "+test=dense_conflicts"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/onega_cs_model.py",
