@@ -57,3 +57,7 @@ $(FLOW_BUILD)/equivalence/pass: $(FLOW_BUILD)/hash/equivalence
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -n 30 eqcheck.log; exit 1; }
 	tail -n 5 $(EQUIV_DIR)/eqcheck.log
 	touch $@
+
+# SIMULATION
+# Four-state event simulation of RTL and netlists, with the project's own macro and clock-gate models.
+SIMULATE := poppy sim
