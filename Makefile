@@ -10,7 +10,7 @@ EQUIV_DB := $(FLOW_BUILD)/5_stitch.odb
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place flow-ci equivalence floorplan-check floorplan-check-place floorplan-check-bad modes picture FORCE
+.PHONY: dist-sweep synth floorplan place flow-ci equivalence floorplan-check floorplan-check-place floorplan-check-bad modes picture FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -124,3 +124,8 @@ floorplan-check-bad: $(FLOW_BUILD)/5_stitch.odb
 
 # CI
 flow-ci: $(FLOW_BUILD)/5_stitch.odb modes equivalence floorplan-check floorplan-check-bad
+
+# DIST_POSITIONS SWEEP
+# The bench overrides no parameter, so each value gets its own copy of the package.
+dist-sweep:
+	SIMULATE="$(SIMULATE)" bash scripts/dist_sweep.sh runs/dist_positions.csv
