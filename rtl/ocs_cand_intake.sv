@@ -155,8 +155,10 @@ module ocs_cand_intake
   end
 
   always_ff @(posedge clk) begin
-    if (word_valid && word_last) begin
-      rec_count[event_slot] <= event_count + {7'd0, store};
+    for (int slot = 0; slot < 3; slot++) begin
+      if (word_valid && word_last && event_slot == 2'(slot)) begin
+        rec_count[slot] <= event_count + {7'd0, store};
+      end
     end
   end
 

@@ -79,8 +79,18 @@ module ocs_capture
   logic              set_closed;
   logic              words_seen;
   logic              intake_closed;
+  logic              slot_busy;
 
-  assign can_start = ~pt_held & ~record_busy[event_slot] & ~half_busy[a_event_half];
+  always_comb begin
+    slot_busy = 1'b0;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (event_slot == 2'(slot)) begin
+        slot_busy = record_busy[slot];
+      end
+    end
+  end
+
+  assign can_start = ~pt_held & ~slot_busy & ~half_busy[a_event_half];
   assign event_end = (event_state == EVENT_RUN) & ~event_start & (strip_active == '0) & intake_closed
                      & (sets_ready != 2'd0);
 
@@ -217,6 +227,7 @@ module ocs_capture
   );
 
   // DISTANCE AND SORT, one pair of units per strip behind its own clock gate
+  // A strip's gate opens at the start of the event and closes once its last pair word is written.
   for (genvar strip = 0; strip < STRIPS; strip++) begin : g_strip
     logic                                strip_clk;
     logic                                advance;

@@ -29,6 +29,7 @@ module ocs_distance
   localparam int LAST_GROUP = DIST_CYCLES - 1;
 
   // PASS STATE
+  // The count pass follows the intake particle by particle, so only the place pass waits for the last word.
   typedef enum logic [1:0] {
     PASS_COUNT,
     PASS_WAIT,

@@ -69,7 +69,17 @@ module ocs_lane
     end
   end
 
-  assign ghost_field = ghost_word[16 * issue_column[1:0] +: 16];
+  // Fields are picked with constant slices, since a part-select at a run-time
+  // offset is written out by the mutation and coverage front end in a form
+  // that Verilator reads as zero.
+  always_comb begin
+    ghost_field = '0;
+    for (int field = 0; field < 4; field++) begin
+      if (issue_column[1:0] == 2'(field)) begin
+        ghost_field = ghost_word[16 * field +: 16];
+      end
+    end
+  end
   assign ghost_value = issue_use_start ? issue_start_value : ghost_field;
 
   // TRANSFER
@@ -87,8 +97,13 @@ module ocs_lane
   assign ghost_after = ghost_larger ? ghost_minus_particle : 16'd0;
 
   always_comb begin
-    word_after = ghost_word;
-    word_after[16 * issue_column[1:0] +: 16] = ghost_after;
+    for (int field = 0; field < 4; field++) begin
+      if (issue_column[1:0] == 2'(field)) begin
+        word_after[16 * field +: 16] = ghost_after;
+      end else begin
+        word_after[16 * field +: 16] = ghost_word[16 * field +: 16];
+      end
+    end
   end
 
   // RESULT STAGES

@@ -210,11 +210,27 @@ module ocs_rho_intake
     .out_tag      (result_tag)
   );
 
-  // A set that opens starts with every band missing, at zero.
+  // A set that opens starts with every band missing, at zero. The clear is registered to keep the density port
+  // off the start value enables, and still comes a cycle before the first product.
+  logic clear_valid;
+  logic clear_half;
+
+  always_ff @(posedge clk) begin
+    if (reset_active) begin
+      clear_valid <= 1'b0;
+    end else begin
+      clear_valid <= open_now | release_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_half <= open_half;
+  end
+
   always_ff @(posedge clk) begin
     for (int half = 0; half < 2; half++) begin
       for (int band_index = 0; band_index < BANDS; band_index++) begin
-        if ((open_now || release_held) && open_half == half[0]) begin
+        if (clear_valid && clear_half == half[0]) begin
           start_value[half][band_index] <= 16'd0;
         end else if (result_valid && result_tag[5] && result_tag[3] == half[0]
                      && result_tag[2:0] == band_index[2:0]) begin

@@ -58,6 +58,7 @@ module ocs_sort
   logic [BINS-1:0] cross_present;
 
   // STAGING WORDS, {particle index, position code} per field
+  // The position is kept as its group and lane, so a field needs no adder, and the write turns it back into 0 to 8.
   logic [4:0] staging_index [KEYS][FIELDS];
   logic [3:0] staging_code  [KEYS][FIELDS];
 
@@ -77,11 +78,11 @@ module ocs_sort
 
   // SETUP, first word of each bin and first slot of each class
   logic [6:0]      setup_first     [3];
-  logic [5:0]      setup_wptr      [2][2];                   // [bin of the step][class]
+  logic [5:0]      setup_pointer      [2][2];                   // [bin of the step][class]
   logic [2:0]      setup_fill      [2][2];
   logic [5:0]      setup_end_word  [2][2];
   logic [2:0]      setup_end_field [2][2];
-  logic [1:0]      setup_cross     ;
+  logic [1:0]      setup_cross_present;
   logic [6:0]      first_word;
 
   always_comb begin
@@ -103,12 +104,12 @@ module ocs_sort
       bin_words = own_words + cross_words + ((field_sum == 4'd0) ? 7'd0 : (field_sum <= 4'd6) ? 7'd1 : 7'd2);
       cross_start = setup_first[part] + own_words;
 
-      setup_wptr[part][0] = 6'(setup_first[part]);
+      setup_pointer[part][0] = 6'(setup_first[part]);
       setup_fill[part][0] = 3'd0;
       setup_end_word[part][0] = 6'(cross_start);
       setup_end_field[part][0] = end_field[own_key];
 
-      setup_wptr[part][1] = 6'(cross_start);
+      setup_pointer[part][1] = 6'(cross_start);
       setup_fill[part][1] = end_field[own_key];
       if (field_sum >= 4'd6) begin
         setup_end_word[part][1] = 6'(cross_start + cross_words + 7'd1);
@@ -118,7 +119,7 @@ module ocs_sort
         setup_end_field[part][1] = 3'(field_sum);
       end
 
-      setup_cross[part] = (cross_words != 7'd0) || (end_field[cross_key] != 3'd0);
+      setup_cross_present[part] = (cross_words != 7'd0) || (end_field[cross_key] != 3'd0);
       setup_first[part + 1] = setup_first[part] + bin_words;
     end
   end
@@ -139,63 +140,85 @@ module ocs_sort
   assign incoming = (phase == SORT_PLACE) & group_valid & ~skid_valid;
 
   // DRAIN CHOICE
-  // The word that blocked the group last cycle goes first, and its key may take pairs in the same cycle.
-  logic            blocked_valid;
+  // A complete staging word waits in place for the write port, one word a cycle. A pair for a waiting word stays
+  // in the group register, which holds the group back. The word that held up the group goes first, and its key
+  // takes new pairs in the same cycle, because the write reads the word before the edge that refills it.
+  logic [KEYS-1:0] blocked;                                  // one-hot key of the first waiting pair
   logic [4:0]      blocked_key;
+  logic [KEYS-1:0] bypass;
   logic            drain_blocked;
   logic            drain_valid;
+  logic [KEYS-1:0] lowest_full;                              // one-hot
+  logic [KEYS-1:0] drained;                                  // one-hot
   logic [4:0]      drain_key;
-  logic [4:0]      lowest_full;
-  logic [KEYS-1:0] drained;
-  logic [KEYS-1:0] bypass;
-  logic [2:0]      blocked_next_cap;
 
   always_comb begin
     lowest_full = '0;
     for (int key = KEYS - 1; key >= 0; key--) begin
       if (full[key]) begin
-        lowest_full = 5'(key);
+        lowest_full = '0;
+        lowest_full[key] = 1'b1;
       end
     end
   end
 
-  assign drain_blocked = blocked_valid & full[blocked_key];
+  assign bypass = blocked & full;
+  assign drain_blocked = |bypass;
   assign drain_valid = |full;
-  assign drain_key = drain_blocked ? blocked_key : lowest_full;
-  assign blocked_next_cap = (word_pointer[blocked_key] + 6'd1 == end_word[blocked_key]) ? end_field[blocked_key] : 3'd6;
+  assign drained = drain_blocked ? bypass : lowest_full;
 
   always_comb begin
+    drain_key = '0;
     for (int key = 0; key < KEYS; key++) begin
-      drained[key] = drain_valid & (drain_key == 5'(key));
-      bypass[key] = drain_blocked & (blocked_key == 5'(key));
+      if (lowest_full[key]) begin
+        drain_key = 5'(key);
+      end
+    end
+    if (drain_blocked) begin
+      drain_key = blocked_key;
     end
   end
 
   // ROOM IN EACH STAGING WORD
   logic [KEYS-1:0][2:0] fill_view;
   logic [KEYS-1:0][2:0] room;
+  logic [KEYS-1:0][2:0] pending_count;
+  logic [KEYS-1:0][2:0] taken;
+  logic [KEYS-1:0]      complete;
+  logic [KEYS-1:0]      waiting;
+  logic                 consumed;
 
   always_comb begin
     for (int key = 0; key < KEYS; key++) begin
       logic [2:0] capacity;
+      logic [2:0] next_capacity;
       capacity = (word_pointer[key] == end_word[key]) ? end_field[key] : 3'd6;
+      next_capacity = (word_pointer[key] + 6'd1 == end_word[key]) ? end_field[key] : 3'd6;
       if (bypass[key]) begin
         fill_view[key] = 3'd0;
-        room[key] = blocked_next_cap;
+        room[key] = next_capacity;
       end else begin
         fill_view[key] = fill[key];
         room[key] = full[key] ? 3'd0 : capacity - fill[key];
       end
+
+      pending_count[key] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        pending_count[key] += 3'(pending[lane] && place_key[lane] == 5'(key));
+      end
+      taken[key] = (pending_count[key] < room[key]) ? pending_count[key] : room[key];
+      complete[key] = (taken[key] != 3'd0) && (taken[key] == room[key]);
+      waiting[key] = (pending_count[key] > room[key]);
     end
+    consumed = (waiting == '0);
   end
 
   // PLACEMENT OF THE PENDING PAIRS
   logic [LANES-1:0][2:0] rank;                               // earlier pending pairs of the same key
   logic [LANES-1:0][3:0] field;
   logic [LANES-1:0]      accept;
-  logic                  consumed;
-  logic                  blocked_found;
-  logic [4:0]            blocked_first;
+  logic [KEYS-1:0]       blocked_first;
+  logic [4:0]            blocked_first_key;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -206,28 +229,14 @@ module ocs_sort
       field[lane] = 4'(fill_view[place_key[lane]]) + 4'(rank[lane]);
       accept[lane] = pending[lane] & (rank[lane] < room[place_key[lane]]);
     end
-    consumed = ((pending & ~accept) == '0);
-    blocked_found = 1'b0;
     blocked_first = '0;
+    blocked_first_key = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (pending[lane] && !accept[lane]) begin
-        blocked_found = 1'b1;
-        blocked_first = place_key[lane];
+        blocked_first = '0;
+        blocked_first[place_key[lane]] = 1'b1;
+        blocked_first_key = place_key[lane];
       end
-    end
-  end
-
-  // TAKEN PAIRS AND COMPLETED WORDS
-  logic [KEYS-1:0][2:0] taken;
-  logic [KEYS-1:0]      complete;
-
-  always_comb begin
-    for (int key = 0; key < KEYS; key++) begin
-      taken[key] = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        taken[key] += 3'(accept[lane] && place_key[lane] == 5'(key));
-      end
-      complete[key] = (taken[key] != 3'd0) && (taken[key] == room[key]);
     end
   end
 
@@ -310,7 +319,7 @@ module ocs_sort
   always_ff @(posedge clk) begin
     for (int key = 0; key < KEYS; key++) begin
       if (phase == SORT_SETUP && key[4:2] == 3'(setup_step)) begin
-        word_pointer[key] <= setup_wptr[key / 2 % 2][key % 2];
+        word_pointer[key] <= setup_pointer[key / 2 % 2][key % 2];
         fill[key] <= setup_fill[key / 2 % 2][key % 2];
       end else if (phase == SORT_PLACE) begin
         word_pointer[key] <= word_pointer[key] + 6'(drained[key]);
@@ -322,7 +331,7 @@ module ocs_sort
   always_ff @(posedge clk) begin
     if (phase == SORT_SETUP) begin
       for (int part = 0; part < 2; part++) begin
-        cross_present[{setup_step, part[0]}] <= setup_cross[part];
+        cross_present[{setup_step, part[0]}] <= setup_cross_present[part];
       end
     end
   end
@@ -370,9 +379,9 @@ module ocs_sort
     if (reset_active || event_start) begin
       pending <= '0;
       skid_valid <= 1'b0;
-      blocked_valid <= 1'b0;
+      blocked <= '0;
     end else begin
-      blocked_valid <= blocked_found;
+      blocked <= blocked_first;
       if (consumed) begin
         if (skid_valid) begin
           pending <= skid_lanes;
@@ -392,7 +401,7 @@ module ocs_sort
   end
 
   always_ff @(posedge clk) begin
-    blocked_key <= blocked_first;
+    blocked_key <= blocked_first_key;
     if (consumed && skid_valid) begin
       place_key <= skid_key;
       place_index <= skid_index;
@@ -410,35 +419,68 @@ module ocs_sort
     end
   end
 
-  // PAIR MEMORY WRITE
-  logic [4:0]        drain_bin_key;
+  // WRITE WORD
+  logic [5:0]        drain_pointer;
+  logic [2:0]        drain_fill;
+  logic [5:0]        drain_end_word;
+  logic [2:0]        drain_end_field;
+  logic [5:0]        own_end_word;                          // of the drained key's bin
+  logic [2:0]        own_end_field;
+  logic              drain_cross_present;                          // the bin has cross pairs
+  logic [4:0]        drain_index [FIELDS];
+  logic [3:0]        drain_code  [FIELDS];
   logic [2:0]        low_field;
   logic [2:0]        high_field;
   logic [63:0]       write_word;
   logic [FIELDS-1:0] owned;
 
-  assign drain_bin_key = {drain_key[4:1], 1'b0};
+  always_comb begin
+    drain_pointer = '0;
+    drain_fill = '0;
+    drain_end_word = '0;
+    drain_end_field = '0;
+    own_end_word = '0;
+    own_end_field = '0;
+    drain_cross_present = 1'b0;
+    for (int slot = 0; slot < FIELDS; slot++) begin
+      drain_index[slot] = '0;
+      drain_code[slot] = '0;
+    end
+    for (int key = 0; key < KEYS; key++) begin
+      if (drained[key]) begin
+        drain_pointer |= word_pointer[key];
+        drain_fill |= fill[key];
+        drain_end_word |= end_word[key];
+        drain_end_field |= end_field[key];
+        own_end_word |= end_word[key & ~1];
+        own_end_field |= end_field[key & ~1];
+        drain_cross_present |= cross_present[key / 2];
+        for (int slot = 0; slot < FIELDS; slot++) begin
+          drain_index[slot] |= staging_index[key][slot];
+          drain_code[slot] |= staging_code[key][slot];
+        end
+      end
+    end
+  end
 
   always_comb begin
     if (drain_key[0]) begin
-      low_field = (word_pointer[drain_key] == end_word[drain_bin_key]) ? end_field[drain_bin_key] : 3'd0;
+      low_field = (drain_pointer == own_end_word) ? own_end_field : 3'd0;
       high_field = 3'd6;
     end else begin
       low_field = 3'd0;
-      high_field = (word_pointer[drain_key] == end_word[drain_key] && cross_present[drain_key[4:1]])
-                   ? end_field[drain_key] : 3'd6;
+      high_field = (drain_pointer == drain_end_word && drain_cross_present) ? drain_end_field : 3'd6;
     end
 
     write_word = '0;
     write_word[63:60] = drain_key[4:1];
     for (int slot = 0; slot < FIELDS; slot++) begin
-      logic [3:0] code;
       logic [3:0] position;
-      code = staging_code[drain_key][slot];
-      position = 4'(int'(code) / (1 << LANE_BITS) * DIST_POSITIONS + int'(code) % (1 << LANE_BITS));
+      position = 4'(int'(drain_code[slot]) / (1 << LANE_BITS) * DIST_POSITIONS
+                    + int'(drain_code[slot]) % (1 << LANE_BITS));
       owned[slot] = (3'(slot) >= low_field) && (3'(slot) < high_field);
-      if (3'(slot) >= low_field && 3'(slot) < fill[drain_key]) begin
-        write_word[10 * slot +: 10] = {1'b1, staging_index[drain_key][slot], position};
+      if (3'(slot) >= low_field && 3'(slot) < drain_fill) begin
+        write_word[10 * slot +: 10] = {1'b1, drain_index[slot], position};
       end
     end
   end
@@ -454,7 +496,7 @@ module ocs_sort
   end
 
   always_ff @(posedge clk) begin
-    pm_write_address <= {event_half, word_pointer[drain_key]};
+    pm_write_address <= {event_half, drain_pointer};
     pm_write_data <= write_word;
     write_fields <= owned;
   end
@@ -475,7 +517,7 @@ module ocs_sort
     if (event_start) begin
       pairs_written <= 0;
     end else if (phase == SORT_PLACE && drain_valid) begin
-      pairs_written <= pairs_written + int'(fill[drain_key]) - int'(low_field);
+      pairs_written <= pairs_written + int'(drain_fill) - int'(low_field);
     end
   end
 
@@ -490,7 +532,7 @@ module ocs_sort
         end
       end
       if (drain_valid) begin
-        assert (fill[drain_key] == ((word_pointer[drain_key] == end_word[drain_key]) ? end_field[drain_key] : 3'd6))
+        assert (drain_fill == ((drain_pointer == drain_end_word) ? drain_end_field : 3'd6))
           else $error("staging word %0d written before it is complete", drain_key);
       end
       if (place_finished) begin
