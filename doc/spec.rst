@@ -456,11 +456,21 @@ chains are added after the floorplan.
 Size and floorplan
 ------------------
 
-We expect about 20,000 flip-flops (strip arrays, sort staging and the residual
-buffer dominate) and 30,000 other cells at ``DIST_POSITIONS`` = 9. The macros
-take 4,401 µm². The outline is a 1.5:1 rectangle at 53% utilization of standard
-cells and macros over the core less the 15 by 15 µm keep-out at the south-east
-corner, computed from the first synthesis.
+The plan counted about 50,000 cells, 20,000 of them flip-flops. The first
+synthesis gave 149,000 logic cells and 27,000 flip-flops at ``DIST_POSITIONS``
+= 9, and 120,000 cells and 25,600 flip-flops at 3. Every value from 3 to 9
+leaves the count well above the plan, so ``DIST_POSITIONS`` is set to 3, the
+value nearest it, and the planned size is corrected to about 120,000 cells.
+The plan underestimated the storage. ASAP7 has no flip-flop with an enable or
+a Q output among its scan cells, so every stored bit costs a flop, an inverter
+and a hold multiplexer. The strip arrays, the sort staging words and the
+residual buffer account for most of the flops. Inferring clock gates on the
+enables of four bits or more brings the count to 88,000 cells with 3,900 gates
+(run record ``runs/synthesis-size.rst``).
+
+The macros take 4,401 µm². The outline is a 1.5:1 rectangle at 53% utilization
+of standard cells and macros over the core less the 15 by 15 µm keep-out at the
+south-east corner, computed by the floorplan script from the synthesized area.
 
 - Lane channel: a vertical channel at the centre holds the issue stage and the
   four lanes. The ghost and particle memories of strips 0 and 1 stand in a

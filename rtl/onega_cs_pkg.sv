@@ -2,7 +2,7 @@
 package onega_cs_pkg;
 
   // SIZING
-  localparam int DIST_POSITIONS = 9;                         // window positions scored per strip per cycle, 3 to 9
+  localparam int DIST_POSITIONS = 3;                         // window positions scored per strip per cycle, 3 to 9
   localparam int DIST_CYCLES = (9 + DIST_POSITIONS - 1) / DIST_POSITIONS;
 
   // EVENT GEOMETRY
