@@ -1,5 +1,6 @@
 # DESIGN
 include flow/config.mk
+.DEFAULT_GOAL := place
 
 # FLOW
 SYNTH_DIR := $(FLOW_BUILD)/synth
@@ -10,7 +11,7 @@ EQUIV_DB := $(FLOW_BUILD)/5_stitch.odb
 
 include tools/tools.mk
 
-.PHONY: dist-sweep synth floorplan place flow-ci equivalence floorplan-check floorplan-check-place floorplan-check-bad modes picture FORCE
+.PHONY: ci doc-picture dist-sweep synth floorplan place flow-ci equivalence floorplan-check floorplan-check-place floorplan-check-bad modes picture FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -85,7 +86,7 @@ $(FLOW_BUILD)/6_place.odb: $(FLOW_BUILD)/hash/place
 picture: $(FLOW_BUILD)/reports/6_place.png
 
 $(FLOW_BUILD)/reports/6_place.png: $(FLOW_BUILD)/6_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/6_place.def PICTURE=$@ openroad -exit -no_init flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen RESOLUTION=0.2 DEF=$(FLOW_BUILD)/6_place.def PICTURE=$@ openroad -exit -no_init flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
 # MODES
 # Each mode's constraints are read alone on the stitched design, where scan is complete.
@@ -129,3 +130,13 @@ flow-ci: $(FLOW_BUILD)/5_stitch.odb modes equivalence floorplan-check floorplan-
 # The bench overrides no parameter, so each value gets its own copy of the package.
 dist-sweep:
 	SIMULATE="$(SIMULATE)" bash scripts/dist_sweep.sh runs/dist_positions.csv
+
+# CI
+# The test command of the README: model, function, sweep, flow through global placement, early sign-off.
+ci:
+	bash scripts/ci.sh
+
+# DOCUMENT PICTURE
+# doc/layout.png is generated: the placed layout, scaled to 560 pixels.
+doc-picture: $(FLOW_BUILD)/reports/6_place.png
+	klayout -zz -rd src=$< -rd dst=doc/layout.png -rd width=560 -r flow/scale_picture.py

@@ -7,4 +7,4 @@ foreach master {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} {
 read_def $::env(DEF)
 
 # The supply straps hide the cells, so they are left out of the picture.
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+save_image -resolution $::env(RESOLUTION) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
