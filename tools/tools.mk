@@ -61,3 +61,8 @@ $(FLOW_BUILD)/equivalence/pass: $(FLOW_BUILD)/hash/equivalence
 # SIMULATION
 # Four-state event simulation of RTL and netlists, with the project's own macro and clock-gate models.
 SIMULATE := poppy sim
+
+# PRESENCE
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool > /dev/null || { echo "FAIL: $$tool is not installed"; exit 1; }; done
+	@echo "tools: $(SYNTH_VERSION); $(PNR_VERSION); $(EQUIV_VERSION)"
