@@ -275,6 +275,20 @@ def edges():
     for phi_cell, phi_offset in ((7, 31), (6, 31), (9, 0), (8, 0), (23, 31), (25, 0)):
         words.append(candidate(rng.randrange(2, 30), 16, phi_cell, phi_offset, random_pt(rng)))
 
+    # every bin and class of every strip, up to a second word of pairs where the geometry allows
+    fill = {}
+    for attempt in range(20000):
+        strip = rng.randrange(4)
+        border = rng.choice((strip * 8, strip * 8 + 7, strip * 8 + rng.randrange(8)))
+        word = candidate(rng.randrange(32), rng.randrange(32), border, rng.randrange(32), random_pt(rng))
+        particle = model.Particle(word, strip, 0)
+        keys = {(strip, pair.bin, pair.own_bank) for pair in model.particle_pairs(particle)}
+        if any(fill.get(key, 0) < 7 for key in keys):
+            words.append(word)
+            for pair in model.particle_pairs(particle):
+                key = (strip, pair.bin, pair.own_bank)
+                fill[key] = fill.get(key, 0) + 1
+
     # Spread over events so that no strip passes 32.
     words = [word | rng.getrandbits(28) << 36 for word in words]
     rng.shuffle(words)
@@ -299,6 +313,11 @@ def edges():
         kinds.add((3 * max(a, b) + min(a, b), interior, model.window_choice(particle).replace))
     assert (32, True, False) in kinds and (33, True, True) in kinds and (32, True, True) not in kinds
     assert any(total > 32 and interior and not replace for total, interior, replace in kinds)
+    for strip in range(4):
+        for bin_number in range(16):
+            assert fill.get((strip, bin_number, True), 0) >= 7, (strip, bin_number)
+            if bin_number > 0:
+                assert fill.get((strip, bin_number, False), 0) >= 7, (strip, bin_number)
 
 
 def dense_conflicts():
