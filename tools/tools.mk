@@ -61,6 +61,8 @@ $(FLOW_BUILD)/equivalence/pass: $(FLOW_BUILD)/hash/equivalence
 # SIMULATION
 # Four-state event simulation of RTL and netlists, with the project's own macro and clock-gate models.
 SIMULATE := poppy sim
+# The scan and reset checks take the cells' function alone and stay within three threads.
+SIMULATE_CHECK := poppy sim -nospecify --threads 3 --build-threads 3
 
 # PRESENCE
 tools-present:
