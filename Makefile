@@ -140,3 +140,101 @@ ci:
 # doc/layout.png is generated: the placed layout, scaled to 560 pixels.
 doc-picture: $(FLOW_BUILD)/reports/6_place.png
 	klayout -zz -rd src=$< -rd dst=doc/layout.png -rd width=560 -r flow/scale_picture.py
+
+# PROJECT CHECKS
+# Scan shift, four-state reset and the targets that sign-off does not measure. They read the placed
+# design of FLOW_BUILD unless NETLIST, DEF and CHAIN_REPORT name another, such as the routed one.
+.PHONY: checks scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad targets targets-bad
+NETLIST ?= $(FLOW_BUILD)/6_place.v
+DEF ?= $(FLOW_BUILD)/6_place.def
+FLOORPLAN_DEF ?= $(FLOW_BUILD)/2_floorplan.def
+CHAIN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.rpt
+CHECK_DIR := build/checks/$(notdir $(FLOW_BUILD))
+CHECK_MODELS := $(foreach model,$(wildcard macros/*.v),--model $(model))
+CHECK_SIMULATE := SIMULATE_CHECK="$(SIMULATE_CHECK)"
+
+checks: scan-shift reset-xcheck targets
+
+# CELL MODELS
+# Yosys writes the function of every LVT and SLVT cell from the slow Liberty files. It leaves out
+# the clock gate, whose model is in macros/.
+CELL_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS := $(foreach vt,LVT SLVT,\
+  $(CELL_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(CELL_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(CELL_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(CELL_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(CELL_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CELL_MODELS := build/checks/cells/asap7_cells.v
+
+$(CELL_MODELS): $(CELL_LIBS)
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "read_liberty -ignore_miss_func $(CELL_LIBS); write_verilog -noattr $@"
+
+# SCAN SHIFT
+# Shift runs with the clocks in phase, as the tester drives them, and with reg_clk 2.5 ns behind
+# and ahead of clk, which only the lockup latches can absorb.
+SHIFT_SKEWS := 0 2500 -2500
+
+scan-shift: $(CELL_MODELS)
+	$(CHECK_SIMULATE) python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAIN_REPORT) \
+	  --cells $(CELL_MODELS) $(CHECK_MODELS) --port-skew-ps $(SHIFT_SKEWS) --out $(CHECK_DIR)/scan_shift
+
+# The check must fail on a chain with one scan input tied low, on two swapped scan inputs and, with
+# reg_clk behind clk, on a bypassed lockup latch.
+scan-shift-bad: $(CELL_MODELS)
+	mkdir -p $(CHECK_DIR)/scan_shift_bad
+	for kind in cut swap lockup; do \
+	  skew=0; [ $$kind = lockup ] && skew=2500; \
+	  status=0; \
+	  $(CHECK_SIMULATE) python3 scripts/scan_shift.py --bad $$kind --netlist $(NETLIST) --chains $(CHAIN_REPORT) \
+	    --cells $(CELL_MODELS) $(CHECK_MODELS) --port-skew-ps $$skew --out $(CHECK_DIR)/scan_shift_bad/$$kind \
+	    > $(CHECK_DIR)/scan_shift_bad/$$kind.log || status=$$?; \
+	  cat $(CHECK_DIR)/scan_shift_bad/$$kind.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL: reg_clk [-+0-9]* ps: chain" $(CHECK_DIR)/scan_shift_bad/$$kind.log; then \
+	    echo "FAIL: the scan shift check gave exit $$status on the bad input $$kind"; exit 1; \
+	  fi; \
+	done
+
+# FOUR-STATE RESET
+reset-xcheck: $(CELL_MODELS)
+	$(CHECK_SIMULATE) python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --netlist $(SYNTH_NETLIST) \
+	  --cells $(CELL_MODELS) $(CHECK_MODELS) --out $(CHECK_DIR)/reset_xcheck
+
+# The check must fail on an RTL copy whose out_tvalid flop has no reset.
+reset-xcheck-bad:
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	$(CHECK_SIMULATE) python3 scripts/reset_xcheck.py --bad --rtl $(RTL_FILES) $(CHECK_MODELS) \
+	  --out $(CHECK_DIR)/reset_xcheck_bad > $(CHECK_DIR)/reset_xcheck_bad.log || status=$$?; \
+	cat $(CHECK_DIR)/reset_xcheck_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL: bad_rtl: out_tvalid is unknown" $(CHECK_DIR)/reset_xcheck_bad.log; then \
+	  echo "FAIL: the reset check gave exit $$status on the RTL without the out_tvalid reset"; exit 1; \
+	fi
+
+# TARGETS
+TARGETS_CHECK := python3 scripts/targets.py \
+  --lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef --lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  --lef $(LEF_DIR)/fakeram_256x64.lef --lef $(LEF_DIR)/fakeregfile_64x64.lef --lef $(LEF_DIR)/fakeregfile_128x64.lef \
+  --settings flow/common.tcl --settings flow/power_grid.tcl --settings flow/detail_place.tcl
+
+targets:
+	$(TARGETS_CHECK) --netlist $(NETLIST) --def $(DEF) --floorplan $(FLOORPLAN_DEF)
+
+# The check must fail on a netlist with too many SLVT cells and on a DEF without one macro.
+targets-bad:
+	mkdir -p $(CHECK_DIR)/targets_bad
+	python3 scripts/targets.py --make-bad slvt $(NETLIST) $(CHECK_DIR)/targets_bad/slvt.v
+	python3 scripts/targets.py --make-bad macro $(DEF) $(CHECK_DIR)/targets_bad/macro.def
+	for kind in slvt macro; do \
+	  case $$kind in \
+	    slvt) inputs="--netlist $(CHECK_DIR)/targets_bad/slvt.v --def $(DEF)"; expected="FAIL: SLVT cells are";; \
+	    macro) inputs="--netlist $(NETLIST) --def $(CHECK_DIR)/targets_bad/macro.def"; expected="FAIL: the DEF has 7 fakeregfile_64x64";; \
+	  esac; \
+	  status=0; \
+	  $(TARGETS_CHECK) $$inputs > $(CHECK_DIR)/targets_bad/$$kind.log || status=$$?; \
+	  grep "FAIL:" $(CHECK_DIR)/targets_bad/$$kind.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^$$expected" $(CHECK_DIR)/targets_bad/$$kind.log; then \
+	    echo "FAIL: the target check gave exit $$status on the bad input $$kind"; exit 1; \
+	  fi; \
+	done
