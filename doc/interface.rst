@@ -180,7 +180,10 @@ Streams
 
 Both candidate and survivor streams follow AXI4-Stream: a word moves on a rising
 edge of ``clk`` with valid and ready high, and a sender holds its word and
-valid until then. The density stream follows the same rule. ``cand_tready`` is
+valid until then. The density stream follows the same rule. After ``rst_n`` rises,
+``rho_ready`` is first high at the fourth rising edge of ``clk`` and
+``cand_tready`` at the fifth, as the reset leaves through its two-flop
+synchronizer. ``cand_tready`` is
 high from the first word of an event through its ``cand_tlast`` while stage A
 takes words, and low between events until stage A can start again. The block
 never drops ``out_tvalid`` or changes ``out_tdata`` before the word is taken.

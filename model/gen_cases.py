@@ -277,13 +277,13 @@ def edges():
 
     # every bin and class of every strip, up to a second word of pairs where the geometry allows
     fill = {}
-    for attempt in range(20000):
+    for attempt in range(60000):
         strip = rng.randrange(4)
         border = rng.choice((strip * 8, strip * 8 + 7, strip * 8 + rng.randrange(8)))
         word = candidate(rng.randrange(32), rng.randrange(32), border, rng.randrange(32), random_pt(rng))
         particle = model.Particle(word, strip, 0)
         keys = {(strip, pair.bin, pair.own_bank) for pair in model.particle_pairs(particle)}
-        if any(fill.get(key, 0) < 7 for key in keys):
+        if any(fill.get(key, 0) < 30 for key in keys):
             words.append(word)
             for pair in model.particle_pairs(particle):
                 key = (strip, pair.bin, pair.own_bank)
