@@ -1,0 +1,115 @@
+Verification
+============
+
+We check the RTL against a behavioural reference model written from
+:doc:`spec`. The model (``model/onega_cs_model.py``) runs the intake, the density
+framing, the window, the sort and the update schedule cycle by cycle, and gives
+every output word, each event's unreached count and the counters.
+``model/gen_cases.py`` writes the cases under ``tests/cases/``, and
+``model/check_model.py`` holds the model to hand-computed results.
+
+Testbench runs
+--------------
+
+The testbench (``tb/onega_cs_tb.sv``) drives the ports only and checks every
+output word in order, the counters over the register port, the AXI hold rules,
+the four-phase register handshake, the ready latency after ``rst_n`` and that
+no control output is unknown after a reset. Each run has a watchdog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - what it shows
+   * - ``workload``
+     - 16 full random events back to back, output always ready
+     - every word; prints ``event_interval_cycles`` and
+       ``event_latency_cycles`` and fails above 405 and 1,230
+   * - ``stalls``
+     - workload
+     - long and random ``out_tready`` stalls, output held while stalled
+   * - ``overflow``
+     - 40 in one strip, 150 words in one event, placeholders
+     - drops and ``CAND_DROPPED``
+   * - ``empty``
+     - empty events and a no-survivor event
+     - one all-zero word with ``out_tlast`` each
+   * - ``rho_slip``
+     - lost band 3, lost band 0, lost band 7, repeated band, junk first
+     - density framing, ``RHO_DROPPED`` and ``RHO_DAMAGED``
+   * - ``reset_core``
+     - reset_pre, then reset_post
+     - ``rst_n`` alone in mid-event and mid-set; a register request waiting
+       through the reset; a word and a write in the first cycle after it
+   * - ``reset_reg``
+     - workload
+     - ``reg_rst_n`` alone in mid-access and together with ``reg_req``; a
+       write and read in the first ``reg_clk`` cycle after it
+   * - ``registers``
+     - area_change
+     - every register, unmapped addresses, read-only writes, counter clear,
+       ``GHOST_AREA`` changes between sets
+   * - ``clustered``
+     - most pairs in few bins
+     - the sort's write stalls
+   * - ``repeat_positions``
+     - same positions, other densities, event after event
+     - no stale ghost value from the previous event
+   * - ``edges``
+     - grid edges and corners, strip borders, the replacement threshold, and
+       every bin and class of every strip filled to 30 pairs
+     - window rule, crossbar, the sort's staging fields
+   * - ``dense_conflicts``
+     - crowded strip borders
+     - bank conflicts and events that run out of the 360-cycle budget;
+       unreached counts per event
+
+The memory models return random contents at power-up and the complement of the
+stored word on a read that meets a write of the same word, so a use of such a
+read shows as a wrong residual in any full run.
+
+``make dist-sweep`` runs ``workload`` and ``clustered`` at every
+``DIST_POSITIONS`` from 3 to 9 on a copy of the package, since the bench
+overrides no parameter.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - check
+   * - ``make scan-shift``
+     - shifts patterns through all eight chains of a netlist, with ``reg_clk``
+       in phase and 2.5 ns either side; ``scan-shift-bad`` shows it failing on
+       a cut, a swapped and a bypassed-lockup copy
+   * - ``make reset-xcheck``
+     - four-state reset of the RTL and the synthesized netlist, no unknown
+       control output; ``reset-xcheck-bad`` shows it failing
+   * - ``make targets``
+     - SLVT share, cell count against the plan, macro count and sizes, and the
+       floorplan check (utilization, outline, keep-out, pin sides, macro
+       orientation, chains, layers); ``targets-bad`` shows it failing
+   * - ``make flow-ci``
+     - the flow through scan stitching fails on an unconstrained endpoint, an
+       SDC line that matches nothing, an illegal macro or an unconnected
+       supply; equivalence of the stitched netlist with the RTL
+
+Planned, not built yet
+----------------------
+
+- Rotating priority (ECO revision). The model has it (``--eco``). The revision
+  needs a case with two conflicts in one cycle: pointer 0, lanes 0 and 1 on bank
+  1, lanes 2 and 3 on bank 2, then lane 0 again on bank 1 in the next cycle.
+  The pointer must move to 1 and lane 1 must win the second cycle.
+
+Known weaknesses
+----------------
+
+- Mutants that the testbench cannot tell apart: a read enable stuck at 1 on a
+  memory whose read clock is gated by the same enable, and a column bit that is
+  constant within one strip. They are listed with the mutant figures in
+  ``signoff/pending``.
+- The scan and reset checks use cell functions without delays.
