@@ -100,10 +100,11 @@ Own checks
 Planned, not built yet
 ----------------------
 
-- Rotating priority (ECO revision). The model has it (``--eco``). The revision
-  needs a case with two conflicts in one cycle: pointer 0, lanes 0 and 1 on bank
-  1, lanes 2 and 3 on bank 2, then lane 0 again on bank 1 in the next cycle.
-  The pointer must move to 1 and lane 1 must win the second cycle.
+- Rotating priority (ECO revision). The model has it (``--eco``), and
+  ``model/check_model.py`` holds it to the case of two conflicts in one cycle:
+  pointer 0, lanes 0 and 1 on bank 1, lanes 2 and 3 on bank 2, then lanes 0
+  and 1 again on bank 1. The pointer moves to 1 and lane 1 wins the second
+  cycle. The revision's bench needs the same case at the ports.
 
 Known weaknesses
 ----------------

@@ -118,6 +118,16 @@ lanes = [[pair.strip for pair in cycle] for cycle in model.schedule(lists)]
 expect("fixed priority", lanes, [[0], [0], [1], [1]])
 lanes = [[pair.strip for pair in cycle] for cycle in model.schedule(lists, rotate=True)]
 expect("rotating priority", lanes, [[0], [1], [0], [1]])
+# Two conflicts in one cycle: lanes 0 and 1 on bank 1, lanes 2 and 3 on bank 2. The pointer
+# follows lane 0, the first winner from the pointer, so lane 1 wins bank 1 in the next cycle.
+lists = [[model.Pair(0, 0, 5, 0, 8, 0), model.Pair(0, 1, 5, 1, 8, 0)],
+         [model.Pair(1, 0, 4, 2, 9, 0), model.Pair(1, 1, 4, 3, 9, 0)],
+         [model.Pair(2, 0, 4, 4, 17, 0)],
+         [model.Pair(3, 0, 3, 5, 23, 0)]]
+lanes = [[pair.strip for pair in cycle] for cycle in model.schedule(lists, rotate=True)]
+expect("two conflicts, rotating", lanes, [[0, 2], [1, 3], [0], [1]])
+lanes = [[pair.strip for pair in cycle] for cycle in model.schedule(lists)]
+expect("two conflicts, fixed", lanes, [[0, 2], [0, 3], [1], [1]])
 # The lowest head bin goes first even without a conflict.
 lists = [[model.Pair(0, 0, 0, 0, 0, 2)], [model.Pair(1, 0, 0, 0, 8, 1)], [], []]
 lanes = [[pair.strip for pair in cycle] for cycle in model.schedule(lists)]
