@@ -11,7 +11,7 @@ EQUIV_DB := $(FLOW_BUILD)/5_stitch.odb
 
 include tools/tools.mk
 
-.PHONY: ci doc-picture dist-sweep synth floorplan place flow-ci equivalence floorplan-check floorplan-check-place floorplan-check-bad modes picture FORCE
+.PHONY: ci doc-picture dist-sweep synth floorplan place cts route final clock-report clock-report-bad flow-ci equivalence floorplan-check floorplan-check-place floorplan-check-bad modes picture FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -21,7 +21,7 @@ FORCE:
 hash_inputs = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && { cmp -s $@.new $@ || mv $@.new $@; } && rm -f $@.new
 
 # A layout stage runs one flow script on the database of the stage before it.
-run_stage = mkdir -p $(LOG_DIR) && FLOW_DIR=$(FLOW_BUILD) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) $(1) \
+run_stage = mkdir -p $(LOG_DIR) && FLOW_DIR=$(FLOW_BUILD) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) $(1) \
   $(PLACE_AND_ROUTE) $(2) > $(LOG_DIR)/$(basename $(notdir $(2))).log 2>&1 \
   || { tail -n 20 $(LOG_DIR)/$(basename $(notdir $(2))).log; exit 1; }
 
@@ -81,6 +81,74 @@ $(FLOW_BUILD)/hash/place: $(FLOW_BUILD)/5_stitch.odb FORCE
 $(FLOW_BUILD)/6_place.odb: $(FLOW_BUILD)/hash/place
 	$(call run_stage,INPUT_DB=$(FLOW_BUILD)/5_stitch.odb,flow/detail_place.tcl)
 	head -n 2 $(FLOW_BUILD)/reports/6_place.timing.rpt
+
+# CLOCK TREES
+# Both trees, the macro clock branches, the constraints read again with the tree built, and timing
+# repair at both corners in both modes.
+cts: $(FLOW_BUILD)/7_cts.odb clock-report
+
+$(FLOW_BUILD)/hash/cts: $(FLOW_BUILD)/6_place.odb FORCE
+	@$(call hash_inputs,$(FLOW_BUILD)/6_place.odb $(LAYOUT_COMMON) flow/corners.tcl flow/cts.tcl,$(PNR_VERSION))
+
+$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/hash/cts
+	$(call run_stage,INPUT_DB=$(FLOW_BUILD)/6_place.odb,flow/cts.tcl)
+	cat $(FLOW_BUILD)/reports/7_cts.timing.rpt
+
+# Skew and insertion delay of both clocks, and the macro clock arrivals against the flops' mean.
+CLOCK_REPORT = $(PLACE_AND_ROUTE) scripts/clock_report.tcl
+
+clock-report: $(FLOW_BUILD)/7_cts.odb
+	FLOW_DIR=$(FLOW_BUILD) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) INPUT_DB=$< PARASITICS=placement \
+	  REPORT=$(FLOW_BUILD)/reports/7_cts.clock.rpt $(CLOCK_REPORT) > $(LOG_DIR)/clock_report.log 2>&1 \
+	  || { tail -n 5 $(LOG_DIR)/clock_report.log; exit 1; }
+	cat $(FLOW_BUILD)/reports/7_cts.clock.rpt | head -n 12
+
+# The report must fail on the placed design, which has no clock tree yet.
+clock-report-bad: $(FLOW_BUILD)/6_place.odb
+	status=0; \
+	FLOW_DIR=$(FLOW_BUILD) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) INPUT_DB=$< PARASITICS=placement \
+	  REPORT=$(FLOW_BUILD)/reports/6_place.clock.rpt $(CLOCK_REPORT) > $(LOG_DIR)/clock_report_bad.log 2>&1 || status=$$?; \
+	grep "has no tree" $(LOG_DIR)/clock_report_bad.log; \
+	if [ $$status -eq 0 ] || ! grep -q "clock clk has no tree" $(LOG_DIR)/clock_report_bad.log; then \
+	  echo "FAIL: the clock report gave exit $$status on the design without a tree"; exit 1; \
+	fi
+
+# ROUTING
+# Global routing without overflow, repair on the global routes, antenna check, decap and fill,
+# detailed routing on M1 to M7, extraction and timing at both corners.
+route: $(FLOW_BUILD)/8_route.odb
+
+$(FLOW_BUILD)/hash/route: $(FLOW_BUILD)/7_cts.odb FORCE
+	@$(call hash_inputs,$(FLOW_BUILD)/7_cts.odb $(LAYOUT_COMMON) flow/corners.tcl flow/route.tcl,$(PNR_VERSION))
+
+$(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/hash/route
+	$(call run_stage,INPUT_DB=$(FLOW_BUILD)/7_cts.odb,flow/route.tcl)
+	cat $(FLOW_BUILD)/reports/8_route.timing.rpt
+
+# FINAL LAYOUT AND GDS
+# The routed DEF and netlist are the final ones. KLayout streams the DEF with the cells' GDS; the
+# macros are abstracts without a layout and stay empty cells. The technology file is written at run
+# time from the platform's template, with the LEF paths of this machine.
+FINAL_DIR := $(FLOW_BUILD)/final
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FINAL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeregfile_128x64.lef
+FINAL_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+final: $(FINAL_DIR)/$(TOP).gds
+
+$(FINAL_DIR)/$(TOP).gds: $(FLOW_BUILD)/8_route.odb
+	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
+	cp $(FLOW_BUILD)/8_route.def $(FINAL_DIR)/$(TOP).def
+	cp $(FLOW_BUILD)/8_route.v $(FINAL_DIR)/$(TOP).v
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FINAL_DIR)/klayout.lyt --lef-files $(FINAL_LEFS) --reference-dir $(FINAL_DIR) > $(LOG_DIR)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FINAL_DIR)/$(TOP).def \
+	  -rd in_files="$(FINAL_CELL_GDS)" -rd seal_file="" -rd out_file=$(FINAL_DIR)/partial_$(TOP).gds \
+	  -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(LOG_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/gds.log; exit 1; }
+	mv $(FINAL_DIR)/partial_$(TOP).gds $@
+	grep -E "ERROR|WARNING.*ignored" $(LOG_DIR)/gds.log || true
 
 # PICTURE
 picture: $(FLOW_BUILD)/reports/6_place.png
@@ -238,3 +306,16 @@ targets-bad:
 	    echo "FAIL: the target check gave exit $$status on the bad input $$kind"; exit 1; \
 	  fi; \
 	done
+
+# WHOLE SIGN-OFF
+# From a clean checkout: synthesis, layout to GDS, the clock report, the project's own checks on
+# the final netlist and layout, and the sign-off command on all of it. The sign-off runs with two
+# cores, which keeps a design of this size within the machine's memory.
+.PHONY: signoff checks-final
+SIGNOFF_JOBS ?= 2
+
+checks-final: $(FINAL_DIR)/$(TOP).gds
+	$(MAKE) checks NETLIST=$(FINAL_DIR)/$(TOP).v DEF=$(FINAL_DIR)/$(TOP).def
+
+signoff: $(FINAL_DIR)/$(TOP).gds clock-report checks-final
+	signoff run signoff/onega_cs.toml -j $(SIGNOFF_JOBS)

@@ -43,11 +43,17 @@ proc centre {inst} {
 }
 
 # SCAN FLOPS
+# The reset and crossing synchronizers stay off the chains, so that shifting never puts a value
+# into a synchronizer's first stage and the crossing structure is the same in every mode.
 set flops {}
 set domain_of_net {}
+set excluded [open $report_dir/scan_excluded.rpt w]
 foreach inst [$block getInsts] {
+  if {[is_synchronizer $inst] && [$inst findITerm CLK] ne "NULL"} {
+    puts $excluded "[$inst getName] [[$inst getMaster] getName]"
+    continue
+  }
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {[is_synchronizer $inst]} continue
   set clock_net [[$inst findITerm CLK] getNet]
   if {![dict exists $domain_of_net $clock_net]} {
     dict set domain_of_net $clock_net [clock_port $clock_net]
@@ -59,6 +65,7 @@ foreach inst [$block getInsts] {
   lassign [centre $inst] x y
   lappend flops [list $inst $domain $x $y]
 }
+close $excluded
 if {[llength $flops] < $chain_count} {
   error "only [llength $flops] scan flops"
 }
