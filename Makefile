@@ -205,8 +205,11 @@ ci:
 	bash scripts/ci.sh
 
 # DOCUMENT PICTURE
-# doc/layout.png is generated: the placed layout, scaled to 560 pixels.
-doc-picture: $(FLOW_BUILD)/reports/6_place.png
+# doc/layout.png is generated: the routed layout, scaled to 560 pixels.
+$(FLOW_BUILD)/reports/final.png: $(FINAL_DIR)/$(TOP).gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen RESOLUTION=0.2 DEF=$(FINAL_DIR)/$(TOP).def PICTURE=$@ openroad -exit -no_init flow/picture.tcl > $(LOG_DIR)/picture_final.log 2>&1
+
+doc-picture: $(FLOW_BUILD)/reports/final.png
 	klayout -zz -rd src=$< -rd dst=doc/layout.png -rd width=560 -r flow/scale_picture.py
 
 # PROJECT CHECKS

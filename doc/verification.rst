@@ -109,8 +109,15 @@ Planned, not built yet
 Known weaknesses
 ----------------
 
-- Mutants that the testbench cannot tell apart: a read enable stuck at 1 on a
-  memory whose read clock is gated by the same enable, and a column bit that is
-  constant within one strip. They are listed with the mutant figures in
-  ``signoff/pending``.
+- Mutant run mut4 (commit ``caabce8``, seed 0): 26 of 30 mutants over all
+  modules caught (86.7%, at least 85% required) and 19 of 20 in control logic
+  (95%). Of the four survivors, three are taken as equivalent from reading the
+  RTL, without a proof: a read enable stuck at 1 on two memories whose read
+  clock is gated by the same enable, and bit 4 of a column index that is
+  constant within strip 2. The fourth is a real gap: an inverted staging write
+  of one key and slot in the sort of strip 2 (``rtl/ocs_sort.sv`` line 357)
+  changes no output of any run, so no run yet fills that slot of that strip
+  with a pair whose loss is seen. It has no better test yet. The control
+  survivor inverts the reset term of a clock-gate enable, which only matters
+  during reset.
 - The scan and reset checks use cell functions without delays.
