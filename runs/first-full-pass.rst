@@ -71,9 +71,9 @@ Sign-off
 --------
 
 The whole run ``signoff-1`` was started at 15:45 on the layout above with two
-cores. Where its checks had reported by 16:50, 1 h 5 min into the run, they
-stood as follows. The remaining checks (function, timing, power, drop, DRC,
-routing and the project group) had not reported by then, and their outcome is
+cores. Where its checks had reported by 17:07, 1 h 22 min into the run, they
+stood as follows. The remaining checks (bench, mutants, gate simulation, rtl,
+timing, power, drop, DRC, routing and the project group) had not reported by then, and their outcome is
 not known from this pass.
 
 .. list-table::
@@ -104,6 +104,12 @@ not known from this pass.
      - the reset scheme takes ``u_regs.port_request_q`` and
        ``u_regs.read_loaded_q`` as first stages of a ``reg_rst_n`` chain;
        listed in ``signoff/pending``, not analysed yet
+   * - macros
+     - pass
+     -
+   * - coverage
+     - pass
+     - 3 of 3 items
    * - antenna, frozen, rebuilt
      - not applicable
      - the kit has no antenna rules; nothing is frozen or rebuilt
