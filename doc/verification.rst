@@ -58,8 +58,10 @@ no control output is unknown after a reset. Each run has a watchdog.
      - no stale ghost value from the previous event
    * - ``edges``
      - grid edges and corners, strip borders, the replacement threshold, and
-       every bin and class of every strip filled to 30 pairs
-     - window rule, crossbar, the sort's staging fields
+       every bin and class of every strip filled to 30 pairs over the case;
+       a last event of high-pT particles on the η edges fills a whole bin 14
+       own-bank word in every strip
+     - window rule, crossbar, the sort's staging fields, the sixth included
    * - ``dense_conflicts``
      - crowded strip borders
      - bank conflicts and events that run out of the 360-cycle budget;
@@ -109,15 +111,24 @@ Planned, not built yet
 Known weaknesses
 ----------------
 
-- Mutant run mut4 (commit ``caabce8``, seed 0): 26 of 30 mutants over all
-  modules caught (86.7%, at least 85% required) and 19 of 20 in control logic
-  (95%). Of the four survivors, three are taken as equivalent from reading the
-  RTL, without a proof: a read enable stuck at 1 on two memories whose read
-  clock is gated by the same enable, and bit 4 of a column index that is
-  constant within strip 2. The fourth is a real gap: an inverted staging write
-  of one key and slot in the sort of strip 2 (``rtl/ocs_sort.sv`` line 357)
-  changes no output of any run, so no run yet fills that slot of that strip
-  with a pair whose loss is seen. It has no better test yet. The control
+- Mutant run mut_h1 (seed 0, RTL as of commit ``caabce8``, the same 30
+  mutants as mut4, with the regenerated ``edges`` case): 27 of 30 mutants over
+  all modules caught (90%, at least 85% required) and 19 of 20 in control
+  logic (95%, at least 70% required). The three survivors over all modules are
+  taken as equivalent from reading the RTL, without a proof: a read enable
+  stuck at 1 on two memories whose read clock is gated by the same enable, and
+  bit 4 of a column index that is constant within strip 2. The control
   survivor inverts the reset term of a clock-gate enable, which only matters
   during reset.
+- A staging word's sixth field is written only when one event puts six pairs
+  of one bin and class into one strip. Bin 14 of the own bank is reached only
+  from the η edges, and no earlier event gave strip 2 six such pairs, so
+  mutant 28 of mut4 (an inverted staging write of that field in strip 2,
+  ``rtl/ocs_sort.sv`` line 357) changed no output. The last event of
+  ``edges`` now fills that word in every strip, and ``model/gen_cases.py``
+  draws the event again until every sixth pair still moves momentum. Over
+  all cases, these words still never reach six pairs in one event: own-bank
+  bin 12 in strips 0 to 2 and bin 13 in strip 3, cross-bank bins 11 to 13 in
+  every strip, cross-bank bin 14 in strips 0, 1 and 3, bin 10 in strips 1 and
+  3, and bin 0 in strips 2 and 3 (strip 0 has no cross-bank pair in bin 0).
 - The scan and reset checks use cell functions without delays.

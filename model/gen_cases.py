@@ -95,6 +95,58 @@ def survivor_fraction(result):
     return survivors / particles
 
 
+def pair_transfers(event):
+    starts = model.start_values(event.density)
+    residuals = {(particle.strip, particle.index): particle.pt for particle in event.particles}
+    ghosts = {}
+    moved = {}
+    for cycle in event.cycles:
+        for pair in cycle:
+            key = (pair.strip, pair.index)
+            before = residuals[key]
+            ghost = ghosts.get(pair.ghost, starts[pair.row // model.ROWS_PER_BAND])
+            residuals[key], ghosts[pair.ghost] = model.transfer(before, ghost)
+            moved[pair] = before - residuals[key]
+    return moved
+
+
+def far_word_ends(event):
+    """Per strip, the sixth own-bank pair of bin 14, or None if the bin has no full word."""
+    ends = []
+    for pairs in event.lists:
+        far = [pair for pair in pairs if pair.bin == 14 and pair.own_bank]
+        ends.append(far[5] if len(far) >= 6 else None)
+    return ends
+
+
+def far_word_event(rng):
+    # Bin 14 of the own bank is reached only from the eta edges, and in the other events its ghosts are empty by
+    # the time it issues. Here edge particles of high pT fill a whole bin 14 word in every strip, and the event is
+    # drawn again until each word's sixth pair still moves momentum, so a lost last field shows in a residual.
+    for attempt in range(1000):
+        words = []
+        for strip in range(4):
+            pairs = 0
+            while pairs < 6:
+                top = rng.random() < 0.5
+                eta_cell = rng.choice((0, 1) if top else (30, 31))
+                eta_offset = rng.randrange(6) if top else 31 - rng.randrange(6)
+                word = candidate(eta_cell, eta_offset, strip * 8 + rng.randrange(8), rng.randrange(32),
+                                 rng.randint(0xC000, 0xFFFF), rng.getrandbits(28))
+                far = [pair for pair in model.particle_pairs(model.Particle(word, strip, 0))
+                       if pair.bin == 14 and pair.own_bank]
+                if far:
+                    words.append(word)
+                    pairs += len(far)
+        rng.shuffle(words)
+        rho = density_set(rng)
+        event = model.run_event(words, model.DensitySet([word & 0xFFFF for word in rho], False, AREA))
+        moved = pair_transfers(event)
+        if all(end is not None and moved.get(end, 0) > 0 for end in far_word_ends(event)):
+            return words, rho
+    raise AssertionError("no far-bin event in 1000 draws")
+
+
 # CASES
 
 def workload():
@@ -302,9 +354,18 @@ def edges():
         events[-1].append(word)
         per_strip[strip] += 1
 
-    result = write_case("edges", events, clean_sets(rng, len(events)), [AREA] * len(events))
+    rho = clean_sets(rng, len(events))
+
+    # a full bin 14 word in every strip, last of all
+    far_words, far_rho = far_word_event(random.Random(1012))
+    events.append(far_words)
+    rho += far_rho
+
+    result = write_case("edges", events, rho, [AREA] * len(events))
     particles = [particle for event in result.events for particle in event.particles]
-    assert len(particles) == len(words)
+    assert len(particles) == len(words) + len(far_words)
+    moved = pair_transfers(result.events[-1])
+    assert all(end is not None and moved.get(end, 0) > 0 for end in far_word_ends(result.events[-1]))
     kinds = set()
     for particle in particles:
         a = abs(particle.eta_offset - 16)
