@@ -19,7 +19,13 @@ module ocs_reset_sync (
     end
   end
 
-  // In test mode the tester drives reset straight from the pin
-  assign reset_active = scan_mode ? !reset_n_in : !stage2;
+  // In test mode the tester drives reset straight from the pin. The pin's term is kept as a net
+  // of its own, so that with scan_mode low no logic path runs from the pin past the synchronizer.
+  (* keep *) logic bypass_reset;
+  logic released_reset;
+
+  assign bypass_reset = scan_mode & !reset_n_in;
+  assign released_reset = !scan_mode & !stage2;
+  assign reset_active = bypass_reset | released_reset;
 
 endmodule

@@ -46,7 +46,7 @@ step model-check python3 model/check_model.py
 step cases-regenerated cases_unchanged
 
 # FUNCTION
-step signoff-function signoff_step build/signoff/ci-function --only lock,design,bench,mutants
+step signoff-function signoff_step build/signoff/ci-function --only lock,design,bench,mutants,coverage
 step dist-sweep make dist-sweep
 
 # FLOW THROUGH GLOBAL PLACEMENT, EQUIVALENCE, FLOORPLAN CHECKS
