@@ -4,6 +4,11 @@ open_stage $::env(INPUT_DB)
 read_constraints $::env(SDC_FUNC)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that the block's pins see one known cell.
+# Inputs under case analysis (scan_en, scan_mode) are skipped here, and scan_en gets its tree below.
+buffer_ports
+
 # REPAIR
 # scan_en is under case analysis in this mode, so its tree is only built with -case_ports.
 estimate_parasitics -placement
