@@ -5,3 +5,8 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-22,96f2877,place-p3,detailed placement,60.9,0.0,,80,,23795,ideal clocks; 59% after scan swap and repair; overflow counts placement's congestion markers
 2026-12-22,8c894ce,cts-p3,clock tree,81.9,0.0,9.1,,,24615,propagated clocks; estimated wires; hold is FF's; clk skew 40.6 ps at SS and insertion 321 ps mean
 2026-12-22,8c894ce,route-p3,detailed routing,83.9,0.0,7.2,0,0,24720,extracted; hold is FF's; 65 gcell edges over the 25% routing reserve and none over the full capacity
+2026-12-22,c85ec44,signoff-1,whole sign-off,,,,,,24720,layout of route-p3; crossings (reset scheme) and electrical (43 ports without buffer) fail; killed at 1 h 55 min for lack of memory before drc and routing reported
+2026-12-22,87ae255,route-p3a,detailed routing,67.1,0.0,7.3,2,0,24617,extracted; reset bypass kept as its own net; signoff --only crossings passes; sign-off timing +71.5 ps setup and +5.9 ps hold; electrical still fails
+2026-12-22,8d8c3e3,cts-p3b,clock tree,35.6,0.0,8.9,,,24499,propagated clocks; estimated wires; hold is FF's; clk skew 26.1 ps at SS and insertion 341 ps mean
+2026-12-22,8d8c3e3,route-p3b,detailed routing,53.8,0.0,8.7,2,0,24587,extracted; buffer on every switching port; overflow counts gcell edges over the 25% reserve (none short of tracks)
+2026-12-22,8d8c3e3,signoff-2,whole sign-off,55.1,0.0,6.4,,2,24587,SIGNOFF FAIL on drc alone (V0.M1.AUX.3; 89 of 442 windows); 27 checks pass; drop 0.82%; power 91.8 mW at TT; mutants 90% and 95%
