@@ -231,7 +231,8 @@ checks passed; the DRC item was added to ``signoff/pending`` after the run. Its 
        of each supply on M7; macro power is an estimate
    * - bench, gatesim, coverage
      - pass
-     -
+     - coverage 99.8% of lines (1,182 of 1,184) and 99.6% of branches (514
+       of 516), with no exclusion
    * - mutants
      - pass
      - 27 of 30 caught (90%), 19 of 20 in control (95%); the survivors are
