@@ -81,8 +81,13 @@ foreach inst [$block getInsts] {
 }
 
 # DETAILED ROUTING
-# Nothing is routed above M7. The time limit ends a route that does not converge.
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $report_dir/8_route.drc.rpt \
+# Signal wires run on M2 to M7, as global routing planned them; M1 is reached only by the vias
+# onto the cells' pins. With M1 open to wires, the router laid short M1 jogs across cell pins, and
+# where such a jog crossed a pin's V0 the M1 around the via was no longer its width in either
+# direction (V0.M1.AUX.3 beside an AO21x1 and an OR2x2, run signoff-2). Nothing is routed above
+# M7. The time limit ends a route that does not converge.
+set bottom_layer M2
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer M7 -output_drc $report_dir/8_route.drc.rpt \
   -droute_time_limit 3600 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "detailed routing left $violations violations"
@@ -138,7 +143,7 @@ while {$violations && $violations < $last_count && $rounds < 1} {
   global_route -end_incremental
   filler_placement -prefix FILL_ $fill_cells
   global_connect
-  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $report_dir/8_route.drc.rpt \
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer M7 -output_drc $report_dir/8_route.drc.rpt \
     -droute_time_limit 1800 -verbose 1
   set violations [detailed_route_num_drvs]
   puts "after round $rounds of making room, detailed routing left $violations violations"
