@@ -310,6 +310,27 @@ targets-bad:
 	  fi; \
 	done
 
+# SUPPLY FEED
+# The drop is measured with the chip's M8 straps feeding the block's M7 pins at their crossings.
+# The committed points must match the routed layout's pins.
+.PHONY: supply-feed supply-feed-check supply-feed-bad
+SUPPLY_FEED := signoff/onega_cs.supply.toml
+
+supply-feed: $(FINAL_DIR)/$(TOP).gds
+	python3 scripts/supply_feed.py --def $(FINAL_DIR)/$(TOP).def --out $(SUPPLY_FEED)
+
+supply-feed-check: $(FINAL_DIR)/$(TOP).gds
+	python3 scripts/supply_feed.py --def $(FINAL_DIR)/$(TOP).def --check $(SUPPLY_FEED)
+
+# The check must fail on a layout whose first M7 VDD pin has moved by one pitch of the M7 tracks.
+supply-feed-bad: $(FINAL_DIR)/$(TOP).gds
+	mkdir -p $(CHECK_DIR)
+	awk '/^SPECIALNETS/ { special = 1 } special && !moved && /M7 544 \+ SHAPE STRIPE/ { for (i = 1; i <= NF; i++) if ($$i == "STRIPE") { $$(i + 2) += 80; $$(i + 6) += 80 }; moved = 1 } { print }' \
+	  $(FINAL_DIR)/$(TOP).def > $(CHECK_DIR)/supply_feed_bad.def
+	if python3 scripts/supply_feed.py --def $(CHECK_DIR)/supply_feed_bad.def --check $(SUPPLY_FEED); then \
+	  echo "FAIL: the supply feed check passed a moved M7 pin"; exit 1; \
+	fi
+
 # WHOLE SIGN-OFF
 # From a clean checkout: synthesis, layout to GDS, the clock report, the project's own checks on
 # the final netlist and layout, and the sign-off command on all of it. The sign-off runs with two
@@ -320,5 +341,5 @@ SIGNOFF_JOBS ?= 2
 checks-final: $(FINAL_DIR)/$(TOP).gds
 	$(MAKE) checks NETLIST=$(FINAL_DIR)/$(TOP).v DEF=$(FINAL_DIR)/$(TOP).def
 
-signoff: $(FINAL_DIR)/$(TOP).gds clock-report checks-final
+signoff: $(FINAL_DIR)/$(TOP).gds clock-report checks-final supply-feed-check
 	signoff run signoff/onega_cs.toml -j $(SIGNOFF_JOBS)

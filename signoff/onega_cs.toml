@@ -1,4 +1,4 @@
-include = "signoff/onega_cs.limits.toml"
+include = ["signoff/onega_cs.limits.toml", "signoff/onega_cs.supply.toml"]
 design = "design.json"
 patience = 3
 
