@@ -1,12 +1,13 @@
 date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-22,08909ad,synth-p9,synthesis,-70,,,,,25126,estimate of the synthesis tool; DIST_POSITIONS 9; 154828 cells
-2026-12-22,6550c96,place-p9,detailed placement,48.0,0.0,-29.3,22,,24646,ideal clocks; hold before the tree is the shift mode's; overflow is a trial global route (gcells over by one track)
+2026-12-22,6550c96,place-p9,detailed placement,48.0,0.0,-29.3,,,24646,"ideal clocks; hold before the tree is the shift mode's; a trial global route left 22 gcell edges over by one track, whether against full capacity or the reserve was not recorded"
 2026-12-22,96f2877,synth-p3,synthesis,-71,,,,,21167,estimate of the synthesis tool; DIST_POSITIONS 3; 119982 logic cells
-2026-12-22,96f2877,place-p3,detailed placement,60.9,0.0,,80,,23795,ideal clocks; 59% after scan swap and repair; overflow counts placement's congestion markers
+2026-12-22,96f2877,place-p3,detailed placement,60.9,0.0,,,,23795,"ideal clocks; 59% after scan swap and repair; 80 congestion markers of placement, no global route"
 2026-12-22,8c894ce,cts-p3,clock tree,81.9,0.0,9.1,,,24615,propagated clocks; estimated wires; hold is FF's; clk skew 40.6 ps at SS and insertion 321 ps mean
-2026-12-22,8c894ce,route-p3,detailed routing,83.9,0.0,7.2,0,0,24720,extracted; hold is FF's; 65 gcell edges over the 25% routing reserve and none over the full capacity
+2026-12-22,8c894ce,route-p3,detailed routing,83.9,0.0,7.2,0,0,24720,extracted; hold is FF's; 65 gcell edges over the 25% routing reserve
 2026-12-22,c85ec44,signoff-1,whole sign-off,,,,,,24720,layout of route-p3; crossings (reset scheme) and electrical (43 ports without buffer) fail; killed at 1 h 55 min for lack of memory before drc and routing reported
-2026-12-22,87ae255,route-p3a,detailed routing,67.1,0.0,7.3,2,0,24617,extracted; reset bypass kept as its own net; signoff --only crossings passes; sign-off timing +71.5 ps setup and +5.9 ps hold; electrical still fails
+2026-12-22,87ae255,route-p3a,detailed routing,67.1,0.0,7.3,0,0,24617,extracted; reset bypass kept as its own net; signoff --only crossings passes; sign-off timing +71.5 ps setup and +5.9 ps hold; electrical still fails; 2 gcell edges over the 25% routing reserve
 2026-12-22,8d8c3e3,cts-p3b,clock tree,35.6,0.0,8.9,,,24499,propagated clocks; estimated wires; hold is FF's; clk skew 26.1 ps at SS and insertion 341 ps mean
-2026-12-22,8d8c3e3,route-p3b,detailed routing,53.8,0.0,8.7,2,0,24587,extracted; buffer on every switching port; overflow counts gcell edges over the 25% reserve (none short of tracks)
+2026-12-22,8d8c3e3,route-p3b,detailed routing,53.8,0.0,8.7,0,0,24587,extracted; buffer on every switching port; 2 gcell edges over the 25% routing reserve
 2026-12-22,8d8c3e3,signoff-2,whole sign-off,55.1,0.0,6.4,,2,24587,SIGNOFF FAIL on drc alone (V0.M1.AUX.3; 89 of 442 windows); 27 checks pass; drop 0.82%; power 91.8 mW at TT; mutants 90% and 95%
+2026-12-23,2039431,route-p3c,detailed routing,49.5,0.0,8.8,0,0,24587,extracted; hold is FF's; signal wires on M2 to M7 (no M1 wire); 2 gcell edges over the 25% routing reserve
