@@ -5,8 +5,8 @@
    endfunction
  
 +  // Lane first comes ahead of lane second in the order that starts at the pointer.
-+  function automatic logic ahead(int first, int second, logic [1:0] pointer);
-+    return 2'(first - int'(pointer)) < 2'(second - int'(pointer));
++  function automatic logic ahead(logic [1:0] first, logic [1:0] second, logic [1:0] pointer);
++    return (first - pointer) < (second - pointer);
 +  endfunction
 +
    // GRANTS
@@ -28,7 +28,7 @@
 +      contested[s] = 1'b0;
 +      for (int r = 0; r < 4; r++) begin
 +        if ((r != s) && lanes_meet(r, s) && eligible[r] && (bank[r] == bank[s])) begin
-+          if (ahead(r, s, priority_pointer)) begin
++          if (ahead(2'(r), 2'(s), priority_pointer)) begin
 +            grant[s] = 1'b0;
 +          end else begin
 +            contested[s] = 1'b1;
