@@ -343,3 +343,5 @@ checks-final: $(FINAL_DIR)/$(TOP).gds
 
 signoff: $(FINAL_DIR)/$(TOP).gds clock-report checks-final supply-feed-check
 	signoff run signoff/onega_cs.toml -j $(SIGNOFF_JOBS)
+
+include flow/handoff.mk
