@@ -1,0 +1,351 @@
+Integration
+===========
+
+Onega-CS is handed to the chip as one hard block of 251.1 × 167.4 µm in ASAP7.
+Its pins are on M4 and M5 at three edges, its supply pins are the M7 straps
+over the whole block, and it draws nothing above M7, so the chip routes over it
+on M8 and M9. The block comes in two revisions with the same outline, pins and
+views, and the chip instantiates one of them.
+
+The figures below are from the base revision built from commit ``2039431``
+(``route-p3c``) and from its hand-off run ``handoff-1`` unless a row names
+another run.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 251.1 × 167.4 µm (42,034 µm²), origin at the south-west corner
+   * - core
+     - 246.78 × 163.08 µm, 2.16 µm inside every die edge
+   * - keep-out
+     - 15 × 15 µm at the south-east corner of the core, x 233.94 to 248.94 µm,
+       y 2.16 to 17.16 µm
+   * - utilization
+     - 53.1% of the core less the keep-out (``place-p3``)
+   * - cell name
+     - ``onega_cs`` in both revisions
+
+The keep-out is kept for the chip's process and voltage monitor. The
+floorplan cuts the rows short there and puts a placement blockage over it, so
+it holds no cell, tap or rail. It is not a routing blockage:
+
+- M1 to M3 are empty.
+- The block's M5, M6 and M7 supply straps run across it.
+- In the base revision one signal wire enters its north-west corner, on M4 at
+  y = 14.46 µm from x = 233.94 to 237.16 µm and on M5 up to its north edge.
+
+The abstract keeps shapes as drawn within 20 µm of the die edge, so the
+keep-out is open in it on M1 to M3 and shows the M4 to M7 shapes that are
+really there. The monitor must therefore be wired on M1 to M3 inside the
+keep-out. Clearing M4 as well would need a routing blockage in the block's
+floorplan, which it does not have.
+
+Pins
+----
+
+Every signal pin is a rectangle that touches its die edge. The placer chose
+the positions, so bus bits are not in index order along an edge
+(``cand_tdata[16]`` lies 14.4 µm south of ``cand_tdata[0]``). The chip must take
+the positions from ``views/onega_cs.pins.csv``, which lists every pin shape with
+its edge, its order along the edge, layer, centre and size. West and east pins
+are counted from the south, north pins and the supply straps from the west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer, shape
+     - pins
+     - span
+     - ports
+   * - west
+     - M4, 0.084 × 0.024 µm
+     - 113
+     - y 4.236 to 121.068 µm
+     - ``clk``, ``rst_n``, ``cand_*``, ``rho_*``, ``scan_en``, ``scan_mode``,
+       ``scan_in``
+   * - north
+     - M5, 0.024 × 0.084 µm
+     - 77
+     - x 52.044 to 246.924 µm
+     - ``reg_*``
+   * - east
+     - M4, 0.084 × 0.024 µm
+     - 75
+     - y 79.980 to 154.380 µm
+     - ``out_*``, ``scan_out``
+   * - south
+     -
+     - 0
+     -
+     -
+
+The ports and their function are in :doc:`interface`.
+
+Supply
+------
+
+The supply pins are the block's M7 straps, 23 of ``VDD`` and 23 of ``VSS``,
+each 0.544 µm wide and running north to south from y = 2.151 to 165.249 µm.
+Each net repeats every 10.8 µm. ``VSS`` centres lie at x = 4.160 + 10.8 k µm
+and ``VDD`` centres at x = 4.864 + 10.8 k µm, for k = 0 to 22. Under them the
+block has its own grid (``flow/power_grid.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch
+     - use
+   * - M1, M2
+     - 0.018 µm
+     - 0.54 µm
+     - rails on every row
+   * - M5
+     - 0.12 µm
+     - 5.4 µm, 2.16 µm over the memories
+     - straps
+   * - M6
+     - 0.288 µm
+     - 5.4 µm
+     - straps
+   * - M7
+     - 0.544 µm
+     - 10.8 µm each net
+     - straps, the block's supply pins
+
+The drop limit is 3% of the supply on each rail. We split it as a contract
+between block and chip:
+
+- The chip feeds the block through its own M8 straps, running east to west,
+  at least one of each rail every 21.6 µm, each crossing every M7 supply pin of
+  its net with a via array at the crossing.
+- The chip grid, from its bumps to those crossings, takes at most 1.5
+  percentage points of the drop.
+- The block, from the crossings to its cells, takes at most 1.5 percentage
+  points.
+
+Sign-off measures the block's drop with that feed and no more: one source at
+each crossing, ``VDD`` straps at y = 5.4 + 21.6 n µm and ``VSS`` straps at
+y = 16.2 + 21.6 n µm, 184 points on ``VDD`` and 161 on ``VSS``
+(``signoff/onega_cs.supply.toml``, from ``scripts/supply_feed.py``). The drop
+with this feed has not been measured yet. The figure of ``signoff-2``, 0.82%,
+was fed from every M7 pin shape and is optimistic.
+
+Clocks
+------
+
+Both clocks have their trees inside the block and enter at the west (``clk``)
+and north (``reg_clk``) edges. The clock tree report of the tree stage
+(``build/flow/reports/7_cts.clock.rpt``, run ``cts-p3b``) gives the late
+arrival at the registers with placement parasitics and a ``BUFx4_ASAP7_75t_L``
+driving the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - arrival min, mean, max
+     - skew
+   * - ``clk``
+     - SS
+     - 25,533
+     - 332.5, 340.7, 358.6 ps
+     - 26.1 ps
+   * - ``clk``
+     - FF
+     - 25,533
+     - 194.3, 204.9, 222.2 ps
+     - 28.0 ps
+   * - ``reg_clk``
+     - SS
+     - 65
+     - 90.9, 91.3, 91.6 ps
+     - 0.7 ps
+   * - ``reg_clk``
+     - FF
+     - 65
+     - 53.6, 53.9, 54.2 ps
+     - 0.6 ps
+
+The memories' clock pins hang on the register tree and arrive from 43.0 ps
+before to 17.5 ps after the flops' mean at SS.
+
+The timing views give the routed latency from the pin, extracted, with an
+ideal edge at the port and the block's derates (early 0.95, late 1.05). The
+shortest and longest paths cover every register and memory clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``, shortest to longest
+     - 243.8 to 309.7 ps
+     - 183.4 to 234.4 ps
+     - 148.7 to 191.9 ps
+   * - ``reg_clk``, shortest to longest
+     - 69.2 to 76.5 ps
+     - 52.1 to 57.3 ps
+     - 42.4 to 46.5 ps
+
+The chip balances each clock pin against its own registers with the views'
+latency as the pin's insertion delay. Port budgets inside the block count from
+the mean arrival at its registers (:doc:`interface`), and the views carry the
+interface paths with the tree included, so the chip's skew at the pin is timed
+at the top.
+
+Inside the block hold is repaired with a margin of 10 ps (``hold_margin`` in
+``flow/route.tcl``), and the routed base keeps +8.8 ps at FF in the router's
+extracted timing (``route-p3c``). The chip's balancing moves only the interface
+paths, which the views time. That margin is what the inner paths keep for a
+slower edge at the pin and for crosstalk, which neither the block's timing nor
+the views count, so the chip must not spend it.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - lane priority
+     - database and netlist
+     - committed views
+   * - base
+     - fixed, lower lane first
+     - ``build/flow/8_route.odb``, ``build/flow/final/onega_cs.v``
+     - ``views/base/``
+   * - eco
+     - rotating (:doc:`spec`)
+     - ``build/eco/flow/final/``, made by its script on the base's routed
+       database
+     - ``views/eco/``, once built
+
+Both revisions define the cell ``onega_cs`` in the libraries ``onega_cs_ss``,
+``onega_cs_tt`` and ``onega_cs_ff``, with the same outline, pin shapes and
+supply straps. The chip selects a revision by the files it reads: the netlist
+or GDS of one revision together with the abstract and Liberty views of the
+same one. It never reads both, since they define the same cell. The pin order
+is one file for both, and sign-off holds each build to it.
+
+Timing views
+------------
+
+Each revision has Liberty views at three corners, written by
+``write_timing_model`` on the routed database with the extracted SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - conditions
+     - ``clk`` minimum period
+     - clock to output, mean of 109 outputs
+   * - SS
+     - 0.63 V, 100 °C
+     - 1,061.5 ps
+     - 403.4 ps
+   * - TT
+     - 0.70 V, 25 °C
+     - 830.9 ps
+     - 289.7 ps
+   * - FF
+     - 0.77 V, 0 °C
+     - 705.4 ps
+     - 225.1 ps
+
+At SS the minimum period leaves 49.5 ps of the 1,111 ps period, the router's
+setup slack. Clock to output is read at an ideal clock edge and the smallest
+load of the table.
+
+The views are written so that they hold at the top:
+
+- Each corner is written in a session with that corner's libraries alone.
+  With several corners loaded, every view would take the slow corner's clock
+  to output. The build checks that clock to output falls from SS to TT to FF
+  on every output.
+- They come from the functional SDC less its ``set_driving_cell`` line
+  (``build/handoff/onega_cs_func_model.sdc``, made at build time). The model
+  writer would otherwise count the port's buffer into every arc. The chip times
+  its own drivers.
+- The TT views take the kit's TT libraries. The memories have typical models
+  alone, derated by 10% each way, so arcs through them at SS and FF are
+  estimates. The first lines of those views say so.
+- The kit has one set of RC rules, so one extraction serves every corner. The
+  three SPEF files of a revision are the same file under three names.
+
+What they leave out:
+
+- Shift mode. ``scan_en`` and ``scan_mode`` are held low, as in functional
+  mode. The chip times shift from ``onega_cs_shift.sdc`` with the netlist and
+  SPEF.
+- Exceptions with ``-through`` or ``-to``. In this SDC those are the register
+  port crossings inside the block, which no port arc passes.
+- Power, leakage and noise.
+- The resets as asynchronous inputs. ``rst_n`` and ``reg_rst_n`` appear with
+  setup and hold arcs to their clocks from the one-period bound of the SDC.
+
+Views and rebuilding
+--------------------
+
+``make handoff`` writes each revision's views into ``build/handoff/REVISION/``
+from its routed database and final netlist alone. The ECO revision joins as
+soon as ``build/eco/flow/final/onega_cs.odb`` exists (``ECO_DATABASE`` and
+``ECO_NETLIST`` name other paths).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - committed
+   * - ``onega_cs.gds``
+     - copy of the final GDS
+     - no
+   * - ``onega_cs.v``
+     - final netlist
+     - no
+   * - ``onega_cs.lef``
+     - abstract with the supply pins
+     - ``views/REVISION/``
+   * - ``onega_cs_ss.lib``, ``_tt``, ``_ff``
+     - Liberty views
+     - ``views/REVISION/``
+   * - ``onega_cs_ss.spef``, ``_tt``, ``_ff``
+     - extracted parasitics, one extraction
+     - no
+   * - ``onega_cs_func.sdc``, ``onega_cs_shift.sdc``
+     - each mode's constraints as read on the routed design, with the port
+       budgets written against a register clock pin, so they need no helper
+     - no
+   * - ``onega_cs.pins.csv``
+     - pin order from the final DEF (``flow/pin_order.py``)
+     - ``views/onega_cs.pins.csv``
+
+Every committed view begins with a comment that names its revision, the make
+target and the script. The views carry no date or path of the machine that
+built them, and the base views came out byte for byte the same at one and at
+three threads. To rebuild and compare::
+
+    make final
+    make handoff THREADS=3
+    make views
+    signoff run signoff/onega_cs.toml --only rebuilt --out build/signoff/rebuilt -j 2
+
+``make views`` copies the built views into ``views/``. The sign-off's rebuilt
+check holds the committed views to the build, so a layout change needs a new
+``make views`` and a commit. ``make handoff-bad`` shows the project's own checks
+failing: the pin order on a DEF whose ``clk`` pin has left the west edge, and
+the view check on a fast view that carries the slow corner's clock to output.
