@@ -4,7 +4,6 @@
 .PHONY: handoff views handoff-bad
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := flow/common.tcl flow/corners.tcl flow/handoff_common.tcl flow/handoff_views.tcl \
   flow/handoff_timing.tcl flow/handoff_sdc.tcl flow/pin_order.py flow/check_views.py
 

@@ -8,8 +8,7 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_MODE)
 
-# The port budgets are written against the register clock pin that stands at the mean arrival, so
-# the file needs nothing outside itself.
+# The helper's port budgets are written out with their reference pin, so the file needs no helper.
 set sdc $out_dir/${top}_$mode.sdc
 write_sdc $sdc
 stamp_view $sdc [list "# $revision revision, $mode mode: make handoff, flow/handoff_sdc.tcl (write_sdc)"]
