@@ -295,7 +295,8 @@ What they leave out:
   port crossings inside the block, which no port arc passes.
 - Power, leakage and noise.
 - The resets as asynchronous inputs. ``rst_n`` and ``reg_rst_n`` appear with
-  setup and hold arcs to their clocks from the one-period bound of the SDC.
+  a setup arc to their own clock, from the one-period bound of the SDC, and no
+  hold arc.
 
 Views and rebuilding
 --------------------
