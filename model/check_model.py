@@ -128,6 +128,12 @@ lanes = [[pair.strip for pair in cycle] for cycle in model.schedule(lists, rotat
 expect("two conflicts, rotating", lanes, [[0, 2], [1, 3], [0], [1]])
 lanes = [[pair.strip for pair in cycle] for cycle in model.schedule(lists)]
 expect("two conflicts, fixed", lanes, [[0, 2], [0, 3], [1], [1]])
+trace = model.schedule_trace(lists, rotate=True)
+expect("two conflicts, pointer", [cycle.pointer for cycle in trace], [0, 1, 2, 1])
+expect("two conflicts, stalled lanes", [cycle.stalled for cycle in trace], [[1, 3], [0], [1], []])
+# A pointer left at 2 from an earlier event would give the fixed order's schedule here.
+lanes = [[pair.strip for pair in cycle] for cycle in model.schedule(lists, rotate=True, pointer=2)]
+expect("two conflicts, pointer from 2", lanes, [[0, 2], [0, 3], [1], [1]])
 # The lowest head bin goes first even without a conflict.
 lists = [[model.Pair(0, 0, 0, 0, 0, 2)], [model.Pair(1, 0, 0, 0, 8, 1)], [], []]
 lanes = [[pair.strip for pair in cycle] for cycle in model.schedule(lists)]

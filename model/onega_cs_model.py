@@ -278,18 +278,30 @@ def transfer(particle_residual, ghost_residual):
     return particle_residual - moved, ghost_residual - moved
 
 
-def schedule(lists, rotate=False):
-    """Pairs issued in each issue cycle, lane order within a cycle."""
+@dataclass
+class IssueCycle:
+    pointer: int
+    pairs: list
+    stalled: list
+    next_pointer: int
+
+
+def schedule_trace(lists, rotate=False, pointer=0):
+    """Each issue cycle's pointer, pairs issued in lane order and lanes stalled by a conflict.
+
+    The pointer starts at 0 in every event; another start serves only to show what a
+    pointer left over from the event before would change.
+    """
     heads = [0] * STRIPS
-    pointer = 0
     cycles = []
     while len(cycles) < UPDATE_BUDGET:
         waiting = [lane for lane in range(STRIPS) if heads[lane] < len(lists[lane])]
         if not waiting:
             break
         current_bin = min(lists[lane][heads[lane]].bin for lane in waiting)
-        order = [(pointer + step) % STRIPS for step in range(STRIPS)]
+        order = [(pointer + step) % STRIPS for step in range(STRIPS)] if rotate else list(range(STRIPS))
         winners = {}
+        stalled = []
         stalled_banks = set()
         for lane in order:
             if lane not in waiting:
@@ -298,11 +310,12 @@ def schedule(lists, rotate=False):
             if head.bin != current_bin:
                 continue
             if head.bank in winners:
+                stalled.append(lane)
                 stalled_banks.add(head.bank)
             else:
                 winners[head.bank] = lane
         issued = sorted(winners.values())
-        cycles.append([lists[lane][heads[lane]] for lane in issued])
+        cycle = IssueCycle(pointer, [lists[lane][heads[lane]] for lane in issued], sorted(stalled), pointer)
         for lane in issued:
             heads[lane] += 1
 
@@ -313,7 +326,14 @@ def schedule(lists, rotate=False):
                 if winning_bank.get(lane) in stalled_banks:
                     pointer = (lane + 1) % STRIPS
                     break
+        cycle.next_pointer = pointer
+        cycles.append(cycle)
     return cycles
+
+
+def schedule(lists, rotate=False, pointer=0):
+    """Pairs issued in each issue cycle, lane order within a cycle."""
+    return [cycle.pairs for cycle in schedule_trace(lists, rotate, pointer)]
 
 
 @dataclass
@@ -443,6 +463,38 @@ def schedule_statistics(result):
     }
 
 
+def conflict_statistics(result, rotate=False):
+    """Per lane over a stream: pairs issued, conflicts lost and pairs left unreached."""
+    lanes = [{"issued": 0, "lost": 0, "unreached": 0} for _ in range(STRIPS)]
+    conflict_cycles = 0
+    issue_cycles = 0
+    for event in result.events:
+        trace = schedule_trace(event.lists, rotate)
+        issue_cycles += len(trace)
+        for cycle in trace:
+            conflict_cycles += bool(cycle.stalled)
+            for pair in cycle.pairs:
+                lanes[pair.strip]["issued"] += 1
+            for lane in cycle.stalled:
+                lanes[lane]["lost"] += 1
+        for lane, pairs in enumerate(event.lists):
+            issued = sum(1 for cycle in trace for pair in cycle.pairs if pair.strip == lane)
+            lanes[lane]["unreached"] += len(pairs) - issued
+    return {"lanes": lanes, "conflict_cycles": conflict_cycles, "issue_cycles": issue_cycles}
+
+
+def conflict_table(statistics):
+    lanes = statistics["lanes"]
+    lost = sum(lane["lost"] for lane in lanes)
+    lines = [f"{'lane':>4s} {'issued':>7s} {'lost':>6s} {'lost %':>7s} {'share %':>8s} {'unreached':>9s}"]
+    for number, lane in enumerate(lanes):
+        rate = 100 * lane["lost"] / lane["issued"] if lane["issued"] else 0.0
+        share = 100 * lane["lost"] / lost if lost else 0.0
+        lines.append(f"{number:4d} {lane['issued']:7d} {lane['lost']:6d} {rate:7.2f} {share:8.1f} {lane['unreached']:9d}")
+    lines.append(f"{statistics['conflict_cycles']} of {statistics['issue_cycles']} issue cycles stall a lane")
+    return lines
+
+
 # CASE FILES
 
 CASE_FILES = ("cand.hex", "rho.hex", "area.hex", "expect.hex", "unreached.hex", "counts.hex")
@@ -501,6 +553,8 @@ def main(argv=None):
                         help="compare with the folder's expect.hex, unreached.hex and counts.hex")
     parser.add_argument("--write", metavar="DIR", help="write expect.hex, unreached.hex and counts.hex to DIR")
     parser.add_argument("--pair-words", action="store_true", help="print each strip's pair memory words")
+    parser.add_argument("--conflict-stats", action="store_true",
+                        help="print each lane's pairs issued, conflicts lost and pairs unreached")
     args = parser.parse_args(argv)
 
     cand, rho, areas = read_case(args.case)
@@ -522,6 +576,11 @@ def main(argv=None):
                 print(f"event {number} strip {strip} words {len(words)}")
                 for word in words:
                     print(f"  {word:016x}")
+
+    if args.conflict_stats:
+        print("priority " + ("rotating" if args.eco else "fixed"))
+        for line in conflict_table(conflict_statistics(result, args.eco)):
+            print(line)
 
     lines = expectation_lines(cand, rho, result)
     if args.write:
