@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import math
 import os
 import random
@@ -12,6 +13,9 @@ import onega_cs_model as model  # noqa: E402
 
 CASES_DIR = os.path.join(os.path.dirname(MODEL_DIR), "tests", "cases")
 AREA = model.GHOST_AREA_RESET
+
+# The ECO revision's cases go to their own folder, so the committed cases stay those of the base.
+settings = {"cases": CASES_DIR, "rotate": False}
 
 
 # WORDS
@@ -62,7 +66,7 @@ def with_tlast(events):
 
 def write_case(name, events, rho, areas):
     cand = with_tlast(events)
-    result = model.run_stream(cand, rho, areas)
+    result = model.run_stream(cand, rho, areas, rotate=settings["rotate"])
 
     # Every event must complete, or the testbench would wait for ever.
     assert result.events_in == len(events) and len(result.events) == len(events), name
@@ -74,7 +78,7 @@ def write_case(name, events, rho, areas):
         assert len(rho) == 8 * len(areas), name
         assert result.counters["RHO_DROPPED"] == 0 and result.counters["RHO_DAMAGED"] == 0, name
 
-    folder = os.path.join(CASES_DIR, name)
+    folder = os.path.join(settings["cases"], name)
     os.makedirs(folder, exist_ok=True)
     model.write_lines(os.path.join(folder, "cand.hex"), [f"{last << 64 | word:017x}" for last, word in cand])
     model.write_lines(os.path.join(folder, "rho.hex"), [f"{word:08x}" for word in rho])
@@ -83,10 +87,24 @@ def write_case(name, events, rho, areas):
         model.write_lines(os.path.join(folder, file_name), lines)
 
     statistics = model.schedule_statistics(result)
-    print(f"{name:18s} events {len(events):2d}  words in {len(cand):4d} out {len(result.outputs):4d}"
-          f"  issue cycles mean {statistics['mean_issue_cycles']:5.1f} max {statistics['max_issue_cycles']:3d}"
-          f"  unreached {statistics['unreached']:4d} ({100 * statistics['unreached_fraction']:.2f}%)")
+    line = (f"{name:18s} events {len(events):2d}  words in {len(cand):4d} out {len(result.outputs):4d}"
+            f"  issue cycles mean {statistics['mean_issue_cycles']:5.1f} max {statistics['max_issue_cycles']:3d}"
+            f"  unreached {statistics['unreached']:4d} ({100 * statistics['unreached_fraction']:.2f}%)")
+    if settings["rotate"]:
+        words, counts = revision_differences(result, model.run_stream(cand, rho, areas))
+        line += f"  against fixed priority: {words} words, {counts} unreached counts differ"
+    print(line)
     return result
+
+
+def revision_differences(result, other):
+    """Output words and unreached counts in which two results of one stream differ."""
+    words = 0
+    for event, other_event in zip(result.events, other.events):
+        words += sum(a != b for a, b in zip(event.outputs, other_event.outputs))
+        words += abs(len(event.outputs) - len(other_event.outputs))
+    counts = sum(a.unreached != b.unreached for a, b in zip(result.events, other.events))
+    return words, counts
 
 
 def survivor_fraction(result):
@@ -413,7 +431,117 @@ def dense_conflicts():
     assert sum(1 for event in result.events if event.unreached) >= 3
 
 
-def main():
+def rotation_double_conflict():
+    # Strips 0 and 1 meet on ghost (10, 8) and strips 2 and 3 on ghost (20, 23), all in bin 1 after a bin 0 with
+    # no conflict. Particle A empties its centre ghost, which leaves particle B nothing there, and leaves half of
+    # ghost (10, 8) to whichever of B and C wins the second bin 1 cycle.
+    words = [
+        candidate(10, 16, 7, 31, 1500, 0xA),
+        candidate(10, 16, 7, 31, 0xF000, 0xB),
+        candidate(10, 16, 9, 1, 0xF000, 0xC),
+        candidate(20, 16, 22, 31, 0xF000, 0xD),
+        candidate(20, 16, 24, 1, 0xF000, 0xE),
+    ]
+    rho = [band << 16 | 4000 for band in range(8)]
+    return words, rho
+
+
+def lane_banks(cycle):
+    return {pair.strip: pair.bank for pair in cycle.pairs}
+
+
+def outputs_from_pointer(event, pointer):
+    """Survivor words of an event whose rotating pointer starts at the given value."""
+    starts = model.start_values(event.density)
+    residuals = {(particle.strip, particle.index): particle.pt for particle in event.particles}
+    ghosts = {}
+    for cycle in model.schedule(event.lists, rotate=True, pointer=pointer):
+        for pair in cycle:
+            key = (pair.strip, pair.index)
+            ghost = ghosts.get(pair.ghost, starts[pair.row // model.ROWS_PER_BAND])
+            residuals[key], ghosts[pair.ghost] = model.transfer(residuals[key], ghost)
+    return model.survivor_words(event.particles, residuals)
+
+
+def conflict_event(rng):
+    layouts = [
+        {0: (6, 7), 1: (8, 9), 2: (22, 23), 3: (24, 25)},
+        {0: (7,), 1: (8, 15), 2: (16, 23), 3: (24,)},
+        {0: (5, 6, 7), 1: (8, 9, 10, 14, 15), 2: (16, 17, 21, 22, 23), 3: (24, 25, 26)},
+    ]
+    layout = rng.choice(layouts)
+    per_strip = rng.choice((8, 16, 24, 32))
+    words = []
+    for strip, columns in layout.items():
+        for _ in range(per_strip):
+            column = rng.choice(columns)
+            if column % 8 == 7:
+                phi_offset = rng.randrange(20, 32)
+            elif column % 8 == 0:
+                phi_offset = rng.randrange(12)
+            else:
+                phi_offset = rng.randrange(32)
+            words.append(candidate(rng.randrange(32), rng.randrange(32), column, phi_offset, random_pt(rng),
+                                   rng.getrandbits(28)))
+    rng.shuffle(words)
+    return words
+
+
+def rotation():
+    # rotation of the lane priority, only in the ECO revision
+    rng = random.Random(1013)
+    words, rho = rotation_double_conflict()
+    events = [words, list(words)]
+    rho = rho + rho
+
+    # conflict events whose outputs or unreached count differ between the revisions
+    drawn = 0
+    while len(events) < 9:
+        drawn += 1
+        assert drawn < 200, "too few conflict events that the rotation changes"
+        words = conflict_event(rng)
+        set_words = density_set(rng)
+        density = model.DensitySet([word & 0xFFFF for word in set_words], False, AREA)
+        fixed = model.run_event(words, density)
+        rotating = model.run_event(words, density, rotate=True)
+        if fixed.outputs != rotating.outputs or fixed.unreached != rotating.unreached:
+            events.append(words)
+            rho += set_words
+
+    result = write_case("rotation", events, rho, [AREA] * len(events))
+    fixed = model.run_stream(with_tlast(events), rho, [AREA] * len(events))
+
+    # double conflict under pointer 0, then lane 1 ahead of lane 0
+    trace = model.schedule_trace(result.events[0].lists, rotate=True)
+    first = next(number for number, cycle in enumerate(trace) if cycle.stalled)
+    assert trace[first].pointer == 0 and trace[first].stalled == [1, 3], trace[first]
+    assert lane_banks(trace[first]) == {0: 1, 2: 2}, trace[first]
+    assert trace[first + 1].pointer == 1 and trace[first + 1].stalled == [0], trace[first + 1]
+    assert lane_banks(trace[first + 1]) == {1: 1, 3: 2}, trace[first + 1]
+    assert result.events[0].outputs != fixed.events[0].outputs
+
+    # The repeated event shows a pointer left over from the event before.
+    left_over = trace[-1].next_pointer
+    assert left_over != 0 and outputs_from_pointer(result.events[1], left_over) != result.events[1].outputs
+
+    # every event differs, and every pointer value resolves a conflict
+    for number, (event, other) in enumerate(zip(result.events, fixed.events)):
+        assert event.outputs != other.outputs or event.unreached != other.unreached, number
+    assert any(event.unreached != other.unreached for event, other in zip(result.events, fixed.events))
+    pointers = {cycle.pointer for event in result.events
+                for cycle in model.schedule_trace(event.lists, rotate=True) if cycle.stalled}
+    assert pointers == {0, 1, 2, 3}, pointers
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the bench cases from the reference model.")
+    parser.add_argument("--eco", action="store_true",
+                        help="predict the ECO revision (rotating priority) and add its own cases")
+    parser.add_argument("--cases", default=CASES_DIR, help="folder of the case folders")
+    args = parser.parse_args(argv)
+    settings["cases"] = args.cases
+    settings["rotate"] = args.eco
+
     workload()
     overflow()
     empty()
@@ -425,6 +553,8 @@ def main():
     repeat_positions()
     edges()
     dense_conflicts()
+    if args.eco:
+        rotation()
 
 
 if __name__ == "__main__":
