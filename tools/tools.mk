@@ -63,6 +63,8 @@ $(FLOW_BUILD)/equivalence/pass: $(FLOW_BUILD)/hash/equivalence
 SIMULATE := poppy sim
 # The scan and reset checks take the cells' function alone and stay within three threads.
 SIMULATE_CHECK := poppy sim -nospecify --threads 3 --build-threads 3
+# The ECO bench runs one run at a time on one thread, so that CI stays within its share.
+SIMULATE_BENCH := poppy sim --threads 1 --build-threads 1
 
 # PRESENCE
 tools-present:
