@@ -143,4 +143,5 @@ assertion or flow run that shows it. Bench runs are named as in
      - minor
      - The pointer follows the first winner from the pointer whose bank had a
        stalled lane.
-     - rule in the specification and the model; the revision is not built yet
+     - the ECO revision's ``rotation`` case, event 0, after run
+       ``dense_conflicts`` (``+then=rotation``); ``model/check_model.py``

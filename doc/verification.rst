@@ -99,14 +99,81 @@ Own checks
        SDC line that matches nothing, an illegal macro or an unconnected
        supply; equivalence of the stitched netlist with the RTL
 
-Planned, not built yet
-----------------------
+ECO revision
+------------
 
-- Rotating priority (ECO revision). The model has it (``--eco``), and
-  ``model/check_model.py`` holds it to the case of two conflicts in one cycle:
-  pointer 0, lanes 0 and 1 on bank 1, lanes 2 and 3 on bank 2, then lanes 0
-  and 1 again on bank 1. The pointer moves to 1 and lane 1 wins the second
-  cycle. The revision's bench needs the same case at the ports.
+The ECO revision rotates the lane priority as :doc:`spec` states under
+"Rotating priority". Its sources are built, never committed, under
+``build/eco/src``: ``make eco-source`` copies ``rtl``, ``tb``, ``tests``,
+``model`` and ``macros`` there and applies every ``eco/*.patch`` in name
+order. The issue stage patch comes first, and ``eco/20-tests-bench.patch``
+adds the ``rotation`` test and the ``+then=CASE`` option to the testbench.
+``make eco-cases`` then writes every case again from the model under the
+rotating priority (``model/gen_cases.py --eco``) into the copy, together with
+the ``rotation`` case, so the committed cases under ``tests/cases`` stay those
+of the base. ``eco/design.json`` describes the patched sources and
+``signoff/onega_cs_eco.toml`` signs them off against the same locked limits.
+
+The revision's testbench has the twelve runs of the base on the ECO cases. The
+``dense_conflicts`` run goes on with the ``rotation`` case (``+then=rotation``)
+after a counter clear, and checks each event's unreached count in both. A
+follow-on case must open with a band 0 word, because the density intake stays
+synchronized from the first case.
+
+.. list-table:: events of the ``rotation`` case
+   :header-rows: 1
+
+   * - event
+     - content
+     - what it shows
+   * - 0
+     - five particles: A and B at column 7 of strip 0, C at column 9, D at
+       column 22 and E at column 24; every ghost starts at 1,000
+     - the double conflict at the ports. At pointer 0 lanes 0 and 1 meet on
+       ghost (10, 8) of bank 1 and lanes 2 and 3 on ghost (20, 23) of bank 2
+       in bin 1, and lanes 0 and 1 meet again in the next cycle. The pointer
+       moves to 1 and C wins, so B keeps 500 more than under the fixed
+       priority
+   * - 1
+     - event 0 again, after an event that ends with the pointer at 3
+     - the pointer is 0 at the first issue cycle of every event
+   * - 2 to 8
+     - events crowding the strip borders, 16 to 32 particles a strip, drawn
+       until their outputs or unreached count differ between the revisions
+     - conflicts resolved at every pointer value in every event, and three
+       events that run out of the 360 cycles with other unreached counts
+       than under the fixed priority (75 against 35, 100 against 118, 32
+       against 8)
+
+The generator asserts each of these properties on the model. Under the
+rotating priority six of the eleven base cases change: ``workload``,
+``overflow``, ``edges``, ``dense_conflicts``, ``reset_pre`` and ``reset_post``
+in output words or unreached counts (the two reset cases in unreached counts
+alone). ``empty``, ``rho_slip``, ``area_change``, ``clustered`` and
+``repeat_positions`` are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - check
+   * - ``make eco-bench``
+     - every run of ``eco/design.json`` on the patched sources with the
+       simulator, a few seconds a run; in CI
+   * - ``make eco-bench-base``
+     - the ``rotation`` case fails under the fixed-priority model
+       (``expect.hex`` line 1) and on the base RTL (word 0, particle B), and
+       the bench script fails when ``eco/design.json`` names the base RTL
+   * - ``make eco-pointer-mutants``
+     - twelve hand mutants of the pointer and the lane order in the patched
+       issue stage, each caught by the ``rotation`` run;
+       ``eco-pointer-mutants-bad`` shows the check failing on a mutant that
+       changes nothing
+   * - ``signoff run signoff/onega_cs_eco.toml --only design,bench,coverage``
+     - the function checks of sign-off on the patched sources, after
+       ``make eco-cases``; ``--only mutants`` draws the mutants
+
+The results are in ``runs/eco-function.rst``.
 
 Known weaknesses
 ----------------
