@@ -48,3 +48,65 @@ eco-issue-check-bad: $(ISSUE_CHECK_DIR)/data/updates.txt
 	if [ $$status -ne 1 ] || ! grep -q "^update 0 cycle 1: grant 1001, expected 1010" $(ISSUE_CHECK_DIR)/base.log; then \
 	  echo "FAIL: the issue check gave exit $$status on the base issue stage"; exit 1; \
 	fi
+
+# ECO CASES
+# The copy's cases are written again from the model under the rotating priority, with the rotation
+# case added; the committed cases under tests/cases stay those of the base.
+ECO_CASES := $(ECO_SOURCE)/tests/cases
+ECO_CASES_LOG := $(ECO_BUILD)/cases.log
+
+.PHONY: eco-cases eco-bench eco-bench-base eco-pointer-mutants eco-pointer-mutants-bad
+
+eco-cases: $(ECO_CASES_LOG)
+
+$(ECO_CASES_LOG): $(ECO_SOURCE)/patched model/gen_cases.py model/onega_cs_model.py
+	python3 model/gen_cases.py --eco --cases $(ECO_CASES) > $@
+	cat $@
+
+# ECO BENCH
+# Every run of eco/design.json on the patched sources, one after another.
+eco-bench: $(ECO_CASES_LOG)
+	SIMULATE="$(SIMULATE_BENCH)" bash eco/bench.sh eco/design.json $(ECO_BUILD)/bench
+
+# The rotation case must fail under the fixed-priority model and on the base RTL, where lane 0 takes
+# ghost (10, 8) twice and particle B's first word comes out 500 lower; the bench script must fail
+# when the description names the base RTL.
+ECO_BASE_DIR := $(ECO_BUILD)/bench_base
+
+eco-bench-base: $(ECO_CASES_LOG)
+	rm -rf $(ECO_BASE_DIR) && mkdir -p $(ECO_BASE_DIR)
+	python3 model/onega_cs_model.py --eco --check $(ECO_CASES)/rotation | tail -n 1
+	status=0; \
+	python3 model/onega_cs_model.py --check $(ECO_CASES)/rotation > $(ECO_BASE_DIR)/model_fixed.log || status=$$?; \
+	grep MISMATCH $(ECO_BASE_DIR)/model_fixed.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^MISMATCH expect.hex line 1," $(ECO_BASE_DIR)/model_fixed.log; then \
+	  echo "FAIL: the fixed-priority model gave exit $$status on the rotation case"; exit 1; \
+	fi
+	status=0; \
+	$(SIMULATE_BENCH) $(RTL_FILES) macros/*.v $(ECO_SOURCE)/tb/onega_cs_tb.sv --top onega_cs_tb --seed 1 \
+	  +test=rotation +cases=$(ECO_CASES) +period_ns=1.111 > $(ECO_BASE_DIR)/rotation.log 2>&1 || status=$$?; \
+	grep "BENCH FAIL" $(ECO_BASE_DIR)/rotation.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^BENCH FAIL rotation: case rotation word 0 (event 0)" $(ECO_BASE_DIR)/rotation.log; then \
+	  echo "FAIL: the base RTL gave exit $$status on the rotation case"; exit 1; \
+	fi
+	sed 's|"build/eco/src/rtl/|"rtl/|' eco/design.json > $(ECO_BASE_DIR)/design.json
+	status=0; \
+	SIMULATE="$(SIMULATE_BENCH)" bash eco/bench.sh $(ECO_BASE_DIR)/design.json $(ECO_BASE_DIR)/runs > $(ECO_BASE_DIR)/bench.log || status=$$?; \
+	grep "^FAIL" $(ECO_BASE_DIR)/bench.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL +test=dense_conflicts +then=rotation" $(ECO_BASE_DIR)/bench.log; then \
+	  echo "FAIL: the bench script gave exit $$status on the base RTL"; exit 1; \
+	fi
+
+# POINTER MUTANTS
+eco-pointer-mutants: $(ECO_CASES_LOG)
+	SIMULATE="$(SIMULATE_BENCH)" python3 eco/pointer_mutants.py --out $(ECO_BUILD)/pointer_mutants
+
+# The check must fail on a mutant that changes nothing.
+eco-pointer-mutants-bad: $(ECO_CASES_LOG)
+	status=0; \
+	SIMULATE="$(SIMULATE_BENCH)" python3 eco/pointer_mutants.py --bad --out $(ECO_BUILD)/pointer_mutants_bad \
+	  > $(ECO_BUILD)/pointer_mutants_bad.log || status=$$?; \
+	grep -E "SURVIVED|^FAIL" $(ECO_BUILD)/pointer_mutants_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^SURVIVED no change" $(ECO_BUILD)/pointer_mutants_bad.log; then \
+	  echo "FAIL: the pointer mutant check gave exit $$status with a mutant that changes nothing"; exit 1; \
+	fi

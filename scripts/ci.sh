@@ -48,6 +48,7 @@ step cases-regenerated cases_unchanged
 # FUNCTION
 step signoff-function signoff_step build/signoff/ci-function --only lock,design,bench,mutants,coverage
 step dist-sweep make dist-sweep
+step eco-bench make -s eco-bench eco-bench-base
 
 # FLOW THROUGH GLOBAL PLACEMENT, EQUIVALENCE, FLOORPLAN CHECKS
 step flow make flow-ci
