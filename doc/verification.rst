@@ -187,6 +187,19 @@ Known weaknesses
   bit 4 of a column index that is constant within strip 2. The control
   survivor inverts the reset term of a clock-gate enable, which only matters
   during reset.
+- Mutant run eco-mutants (seed 0, ECO sources): 27 of 30 over all modules
+  and 19 of 20 in control logic caught, with the same four survivors as
+  mut_h1, taken as equivalent for the same reasons. Only one drawn mutant fell
+  in the pointer and grant logic, and it was caught, so the hand mutants of
+  ``make eco-pointer-mutants`` stand in for a draw there. One more hand
+  mutant, a stalled lane counted like a winner for the pointer move, passes
+  and is not in the list. It is taken as equivalent from reading the RTL,
+  without a proof, because a stalled lane always comes after the winner of
+  its own bank in the order.
+- Under the rotating priority the model gives more unreached pairs on
+  ``workload`` than the fixed order does (279 against 210 of 18,432), although
+  conflicts are fewer. This is the specified behaviour, and no case holds the
+  revision to a bound on unreached pairs.
 - A staging word's sixth field is written only when one event puts six pairs
   of one bin and class into one strip. Bin 14 of the own bank is reached only
   from the η edges, and no earlier event gave strip 2 six such pairs, so
