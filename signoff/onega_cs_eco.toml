@@ -74,3 +74,17 @@ reason = "lockup latches where a scan chain passes from reg_clk flops to clk flo
 what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]", "rho_data[19]", "rho_data[20]", "rho_data[21]", "rho_data[22]", "rho_data[23]", "rho_data[24]", "rho_data[25]", "rho_data[26]", "rho_data[27]", "rho_data[28]", "rho_data[29]", "rho_data[30]", "rho_data[31]"]
 reason = "reserved bits of the register write data and of the density word, ignored by the design"
+
+# HAND-OFF VIEWS
+# The ECO revision keeps the base's pin order, so its build is held to the same committed file.
+[[rebuilt]]
+committed = "views/onega_cs.pins.csv"
+built = "build/handoff/eco/onega_cs.pins.csv"
+
+[[rebuilt]]
+committed = "views/eco/onega_cs.lef"
+built = "build/handoff/eco/onega_cs.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/handoff/eco/*.lib"
