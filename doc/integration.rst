@@ -229,8 +229,8 @@ Revisions
      - ``views/base/``
    * - eco
      - rotating (:doc:`spec`)
-     - ``build/eco/flow/final/``, made by its script on the base's routed
-       database
+     - ``build/eco/flow/9_eco.odb``, ``build/eco/flow/final/onega_cs.v``, made
+       by its script on the base's routed database
      - ``views/eco/``, once built
 
 Both revisions define the cell ``onega_cs`` in the libraries ``onega_cs_ss``,
@@ -303,8 +303,9 @@ Views and rebuilding
 
 ``make handoff`` writes each revision's views into ``build/handoff/REVISION/``
 from its routed database and final netlist alone. The ECO revision joins as
-soon as ``build/eco/flow/final/onega_cs.odb`` exists (``ECO_DATABASE`` and
-``ECO_NETLIST`` name other paths).
+soon as its database exists, ``build/eco/flow/9_eco.odb`` or
+``build/eco/flow/final/onega_cs.odb`` (``ECO_DATABASE`` and ``ECO_NETLIST``
+name other paths).
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,8 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_SCRIPTS := flow/common.tcl flow/corners.tcl flow/handoff_common.tcl flow/handoff_views.tcl \
   flow/handoff_timing.tcl flow/handoff_sdc.tcl flow/pin_order.py flow/check_views.py
 
-ECO_DATABASE ?= build/eco/flow/final/$(TOP).odb
+# The ECO stage saves its database beside final/ as 9_eco.odb; one in final/ is taken first.
+ECO_DATABASE ?= $(firstword $(wildcard build/eco/flow/final/$(TOP).odb build/eco/flow/9_eco.odb))
 ECO_NETLIST ?= build/eco/flow/final/$(TOP).v
 
 HANDOFF_REVISIONS := base
