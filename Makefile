@@ -10,6 +10,7 @@ LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 EQUIV_DB := $(FLOW_BUILD)/5_stitch.odb
 
 include tools/tools.mk
+include tools/mutant_proofs.mk
 
 .PHONY: ci doc-picture dist-sweep synth floorplan place cts route final clock-report clock-report-bad flow-ci equivalence floorplan-check floorplan-check-place floorplan-check-bad modes picture FORCE
 FORCE:

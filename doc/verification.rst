@@ -39,9 +39,12 @@ no control output is unknown after a reset. Each run has a watchdog.
      - lost band 3, lost band 0, lost band 7, repeated band, junk first
      - density framing, ``RHO_DROPPED`` and ``RHO_DAMAGED``
    * - ``reset_core``
-     - reset_pre, then reset_post
+     - reset_pre, then reset_post twice
      - ``rst_n`` alone in mid-event and mid-set; a register request waiting
-       through the reset; a word and a write in the first cycle after it
+       through the reset; ``rst_n`` with stage A idle behind a held output
+       (three events of reset_post taken, every strip clock gate off), then
+       reset_post checked word for word; a word and a write in the first
+       cycle after a reset
    * - ``reset_reg``
      - workload
      - ``reg_rst_n`` alone in mid-access and together with ``reg_req``; a
@@ -94,6 +97,12 @@ Own checks
      - SLVT share, cell count against the plan, macro count and sizes, and the
        floorplan check (utilization, outline, keep-out, pin sides, macro
        orientation, chains, layers); ``targets-bad`` shows it failing
+   * - ``make mutant-proofs``
+     - proves each surviving mutant equal to the RTL at the ports, on a copy
+       of the RTL edited by ``scripts/mutant_copy.py``; ``mutant-proofs-bad``
+       must end in a difference on the read enable of pair memory 1 stuck
+       at 0. Both fail so far, every proof ending without an answer
+       (``runs/mutant-proofs.rst``)
    * - ``make flow-ci``
      - the flow through scan stitching fails on an unconstrained endpoint, an
        SDC line that matches nothing, an illegal macro or an unconnected
@@ -111,15 +120,35 @@ Planned, not built yet
 Known weaknesses
 ----------------
 
-- Mutant run mut_h1 (seed 0, RTL as of commit ``caabce8``, the same 30
-  mutants as mut4, with the regenerated ``edges`` case): 27 of 30 mutants over
-  all modules caught (90%, at least 85% required) and 19 of 20 in control
-  logic (95%, at least 70% required). The three survivors over all modules are
-  taken as equivalent from reading the RTL, without a proof: a read enable
-  stuck at 1 on two memories whose read clock is gated by the same enable, and
-  bit 4 of a column index that is constant within strip 2. The control
-  survivor inverts the reset term of a clock-gate enable, which only matters
-  during reset.
+- Mutant run mutants-a (seed 0, bench of commit ``edaf4a9``): 27 of 30
+  mutants over all modules caught (90%, at least 85% required) and 19 of 20 in
+  control logic (95%, at least 70% required). Four mutants survive, the same
+  as in mut_h1 and signoff-2. None is caught by a test or proved, so they
+  stay misses:
+
+  - 95 (control) inverts the reset term of the strip 2 clock gate. The gate
+    then stays shut through a reset that comes while strip 2 is idle, and the
+    strip keeps ``strip_done``, ``count_done`` and ``place_issued`` high. The
+    new ``reset_core`` step makes exactly that happen, yet the output is
+    still right, because the first ``event_start`` after the reset clears the
+    three flags before anything reads them. We know of no input sequence that
+    shows it at the ports.
+  - 18 and 19 hold the read enable of pair memory 1 and particle memory 1 at
+    1 at the macro pin. The read clock is gated by the same enable, so the
+    macro reads more only while the gate is held open, that is, during a
+    reset (or in scan shift). The extra read data are never used, since the
+    decode, the lane and the readout use read data only in the cycle after a
+    read they asked for.
+  - 3 holds bit 4 of the particle's φ cell at 1 in the ghost column of strip
+    2, lane 0. Every particle stored in strip 2 has that bit set, and a key
+    scored from a stale array entry has no valid bit, so it never reaches the
+    pair list.
+
+  Each was built into a copy of the RTL and passed ``workload`` and the new
+  ``reset_core``. The equivalence checker gave no answer on the whole design
+  within 10 to 14 minutes for 3 and 18, nor for the stuck-at-0 twin of 18
+  that the bench fails (``runs/mutant-proofs.rst``). 19 and 95 were not run
+  through it. The reasons above therefore rest on reading the RTL.
 - A staging word's sixth field is written only when one event puts six pairs
   of one bin and class into one strip. Bin 14 of the own bank is reached only
   from the η edges, and no earlier event gave strip 2 six such pairs, so

@@ -10,3 +10,4 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-22,8d8c3e3,cts-p3b,clock tree,35.6,0.0,8.9,,,24499,propagated clocks; estimated wires; hold is FF's; clk skew 26.1 ps at SS and insertion 341 ps mean
 2026-12-22,8d8c3e3,route-p3b,detailed routing,53.8,0.0,8.7,2,0,24587,extracted; buffer on every switching port; overflow counts gcell edges over the 25% reserve (none short of tracks)
 2026-12-22,8d8c3e3,signoff-2,whole sign-off,55.1,0.0,6.4,,2,24587,SIGNOFF FAIL on drc alone (V0.M1.AUX.3; 89 of 442 windows); 27 checks pass; drop 0.82%; power 91.8 mW at TT; mutants 90% and 95%
+2026-12-23,edaf4a9,mutants-a,mutants,,,,,,,90% of 30 and 95% of 20 in control with the reset_core step for the strip gates; survivors 3, 18, 19 and 95 as in signoff-2
