@@ -11,6 +11,7 @@ EQUIV_DB := $(FLOW_BUILD)/5_stitch.odb
 
 include tools/tools.mk
 include eco/eco.mk
+include flow/eco.mk
 
 .PHONY: ci doc-picture dist-sweep synth floorplan place cts route final clock-report clock-report-bad flow-ci equivalence floorplan-check floorplan-check-place floorplan-check-bad modes picture FORCE
 FORCE:
