@@ -45,3 +45,50 @@ $(ECO_FLOW)/9_eco.odb: $(ECO_PATCH) $(LAYOUT_COMMON) flow/corners.tcl flow/eco.t
 	  PATCH=$(ECO_PATCH) $(PLACE_AND_ROUTE) flow/eco.tcl > $(ECO_LOG_DIR)/eco.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOG_DIR)/eco.log; exit 1; }
 	cat $(ECO_FLOW)/reports/9_eco.timing.rpt
+
+# FINAL LAYOUT AND GDS
+# As for the base: the DEF and netlist of the ECO stage, streamed with the cells' GDS.
+ECO_FINAL := $(ECO_FLOW)/final
+ECO_CHANGES := $(ECO_FLOW)/reports/9_eco.changes.rpt
+
+.PHONY: eco-final eco-changes eco-changes-bad eco-checks
+
+eco-final: $(ECO_FINAL)/$(TOP).gds eco-changes
+
+$(ECO_FINAL)/$(TOP).gds: $(ECO_FLOW)/9_eco.odb
+	rm -rf $(ECO_FINAL) && mkdir -p $(ECO_FINAL)
+	cp $(ECO_FLOW)/9_eco.def $(ECO_FINAL)/$(TOP).def
+	cp $(ECO_FLOW)/9_eco.v $(ECO_FINAL)/$(TOP).v
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_FINAL)/klayout.lyt --lef-files $(FINAL_LEFS) --reference-dir $(ECO_FINAL) > $(ECO_LOG_DIR)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(ECO_FINAL)/$(TOP).def \
+	  -rd in_files="$(FINAL_CELL_GDS)" -rd seal_file="" -rd out_file=$(ECO_FINAL)/partial_$(TOP).gds \
+	  -rd tech_file=$(ECO_FINAL)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(ECO_LOG_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOG_DIR)/gds.log; exit 1; }
+	mv $(ECO_FINAL)/partial_$(TOP).gds $@
+	grep -E "ERROR|WARNING.*ignored" $(ECO_LOG_DIR)/gds.log || true
+
+# CHANGES
+# Cells added, removed, resized and moved between the base's routed DEF and the ECO's.
+eco-changes: $(ECO_FLOW)/9_eco.odb
+	python3 flow/eco_changes.py --base $(FLOW_BUILD)/8_route.def --eco $(ECO_FLOW)/9_eco.def --limit 300 > $(ECO_CHANGES)
+	cat $(ECO_CHANGES)
+
+# The report must fail on a copy of the ECO DEF in which one more unchanged cell has moved.
+eco-changes-bad: eco-changes
+	mkdir -p $(ECO_FLOW)/bad
+	python3 flow/eco_changes.py --make-bad $(ECO_FLOW)/9_eco.def $(ECO_FLOW)/bad/moved.def
+	moved=$$(awk '$$1 == "logic" && $$2 ~ /^[0-9]+$$/ {print $$5}' $(ECO_CHANGES)); \
+	status=0; \
+	python3 flow/eco_changes.py --base $(FLOW_BUILD)/8_route.def --eco $(ECO_FLOW)/bad/moved.def --limit 300 \
+	  --moved-limit $$moved > $(ECO_FLOW)/bad/moved.log || status=$$?; \
+	grep "FAIL:" $(ECO_FLOW)/bad/moved.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL: $$((moved + 1)) unchanged cells moved" $(ECO_FLOW)/bad/moved.log; then \
+	  echo "FAIL: the change report gave exit $$status on a moved cell"; exit 1; \
+	fi
+
+# PROJECT CHECKS
+# Scan shift, reset X-check and targets on the ECO's final netlist and layout.
+eco-checks: $(ECO_FINAL)/$(TOP).gds
+	$(MAKE) checks NETLIST=$(ECO_FINAL)/$(TOP).v DEF=$(ECO_FINAL)/$(TOP).def CHAIN_REPORT=$(ECO_FLOW)/reports/scan_chains.rpt \
+	  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) CHECK_DIR=build/checks/eco

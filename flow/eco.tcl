@@ -458,6 +458,9 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 0
@@ -466,9 +469,6 @@ foreach inst [$block getInsts] {
 }
 foreach net $held_nets {
   $net setDoNotTouch 0
-}
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
 }
 detailed_placement
 foreach inst $locked {
@@ -512,13 +512,22 @@ foreach inst [$block getInsts] {
 
 # DETAILED ROUTING
 # Nets that kept their wires keep them; the router routes the touched nets on M2 to M7, as in the
-# base, and the gaps left by the moved fill are filled afterwards.
+# base, and the gaps left by the moved fill are filled afterwards. The router moves cells beside
+# the new ones to reach their pins unless they are locked.
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report_dir/9_eco.drc.rpt \
   -droute_time_limit 1800 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "detailed routing left $violations violations"
 foreach obstruction $pin_obstructions {
   odb::dbObstruction_destroy $obstruction
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # FILL
