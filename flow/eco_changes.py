@@ -74,6 +74,8 @@ def main():
                                                      Counter(after[name][0] for name in added).most_common()))
     print("logic cells removed by master: " + ", ".join(f"{master} {count}" for master, count in
                                                        Counter(base[name][0] for name in removed).most_common()))
+    if removed:
+        print("removed: " + ", ".join(removed))
     if resized:
         print("resized: " + ", ".join(f"{name} {base[name][0]} to {eco[name][0]}" for name in resized))
     if moved:

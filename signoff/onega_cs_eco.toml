@@ -3,6 +3,28 @@ include = "signoff/onega_cs.limits.toml"
 design = "eco/design.json"
 patience = 3
 
+[files]
+synth = "build/eco/synth/onega_cs.v"
+def = "build/eco/flow/final/onega_cs.def"
+gds = "build/eco/flow/final/onega_cs.gds"
+
+# ECO
+# The revision is laid into the base's routed layout; its DEF is the database that the open tools
+# read. The patch adds cells (eco_*, the repair's buffers) and the pointer flops, which join a
+# leaf of the lane clock tree, and removes the logic it made dead and the fill where new cells
+# went.
+[frozen]
+start = "build/flow/8_route.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_update.u_issue.priority_pointer*", "_122418_", "_170426_", "_170465_", "_170466_", "_170467_", "_170468_",
+  "_170469_", "_170470_", "_170471_", "_170472_", "_170473_", "rebuffer6878", "rebuffer6879"]
+reason = "the pointer flops are new and join a leaf net of the lane clock tree; the other thirteen are the cells of the old grant logic that the patch left without loads and removed (flow/eco_changes.py lists them)"
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
+
 # MODES
 [[mode]]
 name = "func"
