@@ -562,10 +562,6 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $r
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/9_eco.electrical.rpt
 
 # Worst paths into and out of the pointer.
-set pointer_pins {}
-foreach inst $registers {
-  lappend pointer_pins [$inst getName]
-}
 set channel [open $report_dir/9_eco.pointer.rpt w]
 close $channel
 foreach inst $registers {
