@@ -12,3 +12,4 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-22,8d8c3e3,signoff-2,whole sign-off,55.1,0.0,6.4,,2,24587,SIGNOFF FAIL on drc alone (V0.M1.AUX.3; 89 of 442 windows); 27 checks pass; drop 0.82%; power 91.8 mW at TT; mutants 90% and 95%
 2026-12-23,2039431,route-p3c,detailed routing,49.5,0.0,8.8,0,0,24587,extracted; hold is FF's; signal wires on M2 to M7 (no M1 wire); 2 gcell edges over the 25% routing reserve
 2026-12-23,6da4d1f,handoff-1,hand-off views,,,,,,,"base revision on route-p3c; Liberty at SS, TT and FF: clk minimum period 1061.5, 830.9 and 705.4 ps, clock to output 403.4, 289.7 and 225.1 ps mean; same views at 1 and 3 threads; rebuilt 5 of 5"
+2026-12-23,c6607bd,eco-layout-1,ECO layout,35.2,0.0,8.8,,0,,"rotating priority laid into route-p3c; extracted; 143 logic cells added, 13 removed, 0 moved; 138 nets rerouted; eight chains of 3,199 flops"

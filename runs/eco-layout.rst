@@ -1,0 +1,124 @@
+ECO layout of the rotating priority
+===================================
+
+The ECO revision (``eco/10-rotating-priority.patch``) adds a two-bit
+``priority_pointer`` to the issue stage and lets the conflict order start at
+it. We laid it into the base's routed database (``build/flow/8_route.odb`` of
+run ``route-p3c``) without touching the frozen RTL or the base's flow scripts:
+``make eco-final`` synthesizes the patched copy in ``build/eco/src`` with the
+base's synthesis script, works out a logic patch, edits the routed database and
+writes the final DEF, netlist and GDS to ``build/eco/flow/final``. Every figure
+below comes from run ``eco-layout-1`` (``make eco-final`` at commit ``c6607bd``, four threads)
+unless another run is named.
+
+Flow
+----
+
+- ``flow/eco_patch.py`` compares the ECO netlist with the netlist written with
+  the routed database. Gate and net names differ between the two, and the
+  synthesis result differs in structure well away from the issue stage, so nets
+  are matched by value: both netlists are simulated on 8,192 biased random
+  patterns, with registers, macros and ports as named sources. A third run
+  holds the pointer at 0, where the revision equals the base, and so names the
+  base net that plays each changed net's part. The patch then moves single
+  loads of those base nets onto a copy of the new logic wherever that mends
+  endpoints and breaks none, and copies the new cone into the few endpoints
+  still wrong. The patched netlist must agree with the ECO netlist at every
+  register, clock gate, macro and port input on four fresh pattern sets, or
+  the patch is worked out again without the matches that failed.
+- ``flow/eco.tcl`` applies the patch by odb, with the pointer flops as
+  ``SDFHx1`` scan flops, and sweeps the cells left without loads.
+- New cells start at the mean of the pins they connect to. Fill and decap
+  within 2 µm and two rows of each start are removed, every unchanged cell is
+  ``LOCKED``, and ``detailed_placement`` legalizes the new cells alone.
+- Each pointer flop joins the leaf net of the ``u_update.u_lane_gate`` tree
+  whose buffer is nearest. Each goes into a chain of the shortest length,
+  behind its nearest flop of ``clk`` whose successor is a ``clk`` flop, so all
+  eight chains hold 3,199 flops (``build/eco/flow/reports/scan_chains.rpt``).
+- The wires of the 138 touched nets are destroyed inside an incremental global
+  route. Setup and hold are then repaired with every unchanged cell and net
+  held (``dont_touch``) and locked, so repair works on the patch alone.
+- The router works on M2 to M7 with the macro pin obstructions of the base,
+  followed by fill (``ECOFILL_*``), extraction and timing at both corners, each
+  with its own ``read_spef``.
+
+Cells
+-----
+
+``make eco-changes`` compares the base's routed DEF with the ECO's
+(``build/eco/flow/reports/9_eco.changes.rpt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - added
+     - removed
+     - resized
+     - moved
+   * - logic
+     - 143
+     - 13
+     - 0
+     - 0
+   * - fill and decap
+     - 778
+     - 796
+     - 0
+     - 0
+
+Of the 143 logic cells, 76 are the patch (two pointer flops, 74 gates) and 67
+come from repair (about 30 setup buffers and resized copies, and 29 hold
+buffers on five ghost memory address pins, which the patch now drives straight
+from the decode queue). Cells added plus moved come to 143, against a limit of
+300.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - SS setup
+     - FF hold
+     - routing
+   * - base, ``route-p3c``
+     - +49.5 ps
+     - +8.8 ps
+     - 0 markers
+   * - ECO on global routes, before repair
+     - −103.9 ps
+     - −24.3 ps
+     -
+   * - ECO on global routes, after repair
+     - +18.6 ps
+     - +10.0 ps
+     -
+   * - ECO extracted, ``eco-layout-1``
+     - +35.2 ps
+     - +8.8 ps
+     - 0 markers
+
+Shift mode is +1,463.4 ps setup and +8.8 ps hold. The worst setup path still
+closes the issue loop in one cycle: from ``u_update.phase[0]`` through the
+eligibility logic, the new grant cells (``eco_102``, ``eco_100``), the lane's
+pop into ``u_update.g_strip[2].u_decode.pair_queue[62]``, at +35.2 ps. The
+worst paths through the pointer itself are +114.9 ps into
+``priority_pointer[0]`` and +202.9 ps out of it (both at SS), and +73.7 ps of
+hold at FF.
+
+What failed on the way
+----------------------
+
+- Structural matching of the two netlists found 23,573 endpoints changed,
+  because synthesis of the patched RTL differs in structure throughout. Random
+  simulation with uniform patterns matched nets that differ only when two
+  lanes share a bin and a bank, which uniform patterns almost never give, so
+  the patterns are biased in blocks.
+- Taking over whole base nets left 84 decode queue endpoints to be rewired
+  (318 cells), because the base shares one net between a lane's grant and its
+  eligibility. Taking loads over one at a time brought the patch to 76 cells.
+- Repair with the base free added 41 hold buffers, most of them on base paths
+  that read 1.9 ps short on global routes only, and moved 15 cells beside the
+  patch. Holding and locking the base fixed both.
