@@ -108,6 +108,59 @@ worst paths through the pointer itself are +114.9 ps into
 ``priority_pointer[0]`` and +202.9 ps out of it (both at SS), and +73.7 ps of
 hold at FF.
 
+Checks
+------
+
+``make eco-checks`` runs the project's own checks on the ECO netlist and
+layout, with the chain report of the ECO stage: scan shift passes through all
+eight chains at each ``reg_clk`` skew (0 and ±2.5 ns), the reset X-check passes
+on the patched RTL and the ECO netlist, and the targets pass (121,751 logic
+cells, 1.01 times the plan, LVT only, 60.98% utilization after layout).
+``make eco-issue-check`` holds the patched issue stage to the model's rotating
+schedule over 28 updates and 9,426 cycles (the double-conflict case first),
+and ``eco-issue-check-bad`` shows it failing on the base issue stage.
+
+Sign-off ran in parts, because a first run of ``frozen, equiv, structure,
+crossings, placement, routing, parasitics, corners, slack, clocks,
+electrical, goals`` (``build/signoff/eco-layout``) was ended by the machine
+running out of memory after placement and structure had passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - result
+   * - ``eco-layout``
+     - placement, structure
+     - pass (then ended, out of memory)
+   * - ``eco-timing``
+     - parasitics, corners, slack, electrical
+     - pass; SS setup +53.0 ps, FF hold +6.7 ps (func), shift +1,506.7 ps
+       and +6.7 ps
+   * - ``eco-frozen-equiv``
+     - frozen
+     - pass; the pointer flops on the tree and the 13 removed cells are the
+       listed exceptions
+   * - ``eco-frozen-equiv``
+     - equiv
+     - **fail**: 42 registers (the decode queue and count of strip 2, one
+       count bit of strip 0) and the read port of strip 2's ghost memory
+       differ from the ECO netlist
+   * - ``eco-frozen-equiv``
+     - goals
+     - ``eco_cells`` = 143 (at most 300) passes; the three goals of the
+       included limits have no figure in a partial run
+
+The equivalence failure means the patch of ``eco-layout-1`` is wrong in a case
+that the patch script's simulation never met: its 8,192 biased patterns and
+four fresh sets of the same size agreed at every endpoint, yet the proof finds
+strip 2's grant wrong. The layout of this run is therefore not the ECO
+revision. Routing, clocks and crossings were not run on it.
+
+For comparison, the base's sign-off (``signoff-2``) read +55.1 ps of setup
+and +6.4 ps of hold.
+
 What failed on the way
 ----------------------
 
