@@ -156,7 +156,23 @@ The equivalence failure means the patch of ``eco-layout-1`` is wrong in a case
 that the patch script's simulation never met: its 8,192 biased patterns and
 four fresh sets of the same size agreed at every endpoint, yet the proof finds
 strip 2's grant wrong. The layout of this run is therefore not the ECO
-revision. Routing, clocks and crossings were not run on it.
+revision. With 16,384 patterns the script's own fresh check does see the fault
+(36 endpoints wrong after the first attempt), but its retry loop, which bars
+refuted matches and rewires wrong endpoints, did not converge in three
+attempts (38, then 72 endpoints wrong), and 32,768 patterns ran out of memory
+beside other runs. Routing, clocks and crossings were not run on this layout.
+
+Open
+----
+
+- The patch is wrong at strip 2's grant (``equiv`` fails). The match test by
+  simulation needs patterns that make lanes 0 and 2 meet on bank 1 far more
+  often, or a proof of each match, and the retry loop must converge before the
+  layout is redone. The layout flow itself (placement, clock, scan, routing,
+  repair and reports) would stay as it is.
+- Repair adds 67 cells, 29 of them hold buffers at five ghost memory address
+  pins.
+- ``routing``, ``clocks`` and ``crossings`` of sign-off are unchecked.
 
 For comparison, the base's sign-off (``signoff-2``) read +55.1 ps of setup
 and +6.4 ps of hold.
