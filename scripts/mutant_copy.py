@@ -58,6 +58,35 @@ MUTANTS = {
          "      .enable       (strip_active[strip]),\n      .reset_active (reset_active),\n",
          "      .enable       (strip_active[strip]),\n      .reset_active ((strip == 2) ? !reset_active : reset_active),\n"),
     ],
+    # same edits for a proof on the memory wrapper alone, where every instance is the mutated one
+    "18-block": [
+        ("rtl/ocs_tp_ram128.sv", "    .ren_in    (read_enable),\n", "    .ren_in    (1'b1),\n"),
+    ],
+    "19-block": [
+        ("rtl/ocs_tp_ram64.sv", "    .ren_in    (read_enable),\n", "    .ren_in    (1'b1),\n"),
+    ],
+    # not equivalent: the read enable of the wrapper stuck at 0
+    "18-stuck-0-block": [
+        ("rtl/ocs_tp_ram128.sv", "    .ren_in    (read_enable),\n", "    .ren_in    (1'b0),\n"),
+    ],
+    # not equivalent: phi_cell[4] stuck at 0 in the ghost column of strip 2, lane 0
+    "3-stuck-0": [
+        ("rtl/ocs_score.sv",
+         "  parameter int LANE = 0\n",
+         "  parameter int LANE = 0,\n  parameter bit MUTANT = 1'b0\n"),
+        ("rtl/ocs_score.sv",
+         "  assign ghost_column = phi_cell - 5'(phi_step);\n",
+         "  assign ghost_column = (MUTANT ? (phi_cell & 5'b01111) : phi_cell) - 5'(phi_step);\n"),
+        ("rtl/ocs_distance.sv",
+         "module ocs_distance\n  import onega_cs_pkg::*;\n(\n",
+         "module ocs_distance\n  import onega_cs_pkg::*;\n#(\n  parameter bit MUTANT = 1'b0\n) (\n"),
+        ("rtl/ocs_distance.sv",
+         "      .LANE (lane)\n",
+         "      .LANE (lane),\n      .MUTANT (MUTANT && lane == 0)\n"),
+        ("rtl/ocs_capture.sv",
+         "    ocs_distance u_distance (\n",
+         "    ocs_distance #(.MUTANT(strip == 2)) u_distance (\n"),
+    ],
     # not equivalent: the read enable of pair memory 1 stuck at 0
     "18-stuck-0": [
         ("rtl/ocs_tp_ram128.sv",
