@@ -1,5 +1,5 @@
 # LIBRARIES
-# Memories that the proof takes as logic come as sources, the rest as boxes from their Liberty files.
+# The proof blocks hold no memory box: a memory on the mutant's path comes as its model.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set_thread_count $::env(THREADS)
 read_liberty [list \
@@ -8,7 +8,6 @@ read_liberty [list \
   $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
   $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
   $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
-read_liberty [lmap name $::env(BOX_LIBS) {file join $lib_dir $name}]
 
 # REGISTERS
 set_dont_use {DFFHQx4_ASAP7_75t_L *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
@@ -19,9 +18,7 @@ set_keep_registers
 set_memory_limit 8192
 
 # DESIGN
-set_reset_inputs {rst_n reg_rst_n}
 read_rtl -top $::env(TOP) {*}[split [string trim [read [open $::env(SOURCES)]]] "\n"]
-read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # SYNTHESIS
 file mkdir $::env(OUT_DIR)
