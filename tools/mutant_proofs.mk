@@ -7,7 +7,7 @@
 MUTANT_PROOFS := 3 18 19 95
 MUTANT_BAD_PROOFS := 18-stuck-0 3-stuck-0
 MUTANT_PROOF_DIR = $(realpath build)/mutant_proofs
-MUTANT_PROOF_BUDGET_S ?= 900
+MUTANT_PROOF_BUDGET_S ?= 600
 MUTANT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MUTANT_CELL_LIBS := \
   $(MUTANT_LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
@@ -33,19 +33,23 @@ MUTANT_TOP_19 := ocs_tp_ram64
 MUTANT_MODELS_19 := fakeregfile_64x64
 MUTANT_HELD_19 := {reset_active: 0, test_enable: 0}
 
-# Mutants 3 and 95 sit in strip 2 of stage A, which is proved from its own reset.
+# Mutants 3 and 95 sit in strip 2 of stage A, which is compared from its own reset. The density intake is a
+# box on both sides, because synthesis rebuilds the registers of its multiplier, which then find no partner.
 MUTANT_EDIT_3 := 3
 MUTANT_TOP_3 := ocs_capture
 MUTANT_HELD_3 := {test_enable: 0}
 MUTANT_RESET_3 := {reset_active: 1}
+MUTANT_BOXES_3 := ocs_rho_intake
 MUTANT_EDIT_3-stuck-0 := 3-stuck-0
 MUTANT_TOP_3-stuck-0 := ocs_capture
 MUTANT_HELD_3-stuck-0 := {test_enable: 0}
 MUTANT_RESET_3-stuck-0 := {reset_active: 1}
+MUTANT_BOXES_3-stuck-0 := ocs_rho_intake
 MUTANT_EDIT_95 := 95
 MUTANT_TOP_95 := ocs_capture
 MUTANT_HELD_95 := {test_enable: 0}
 MUTANT_RESET_95 := {reset_active: 1}
+MUTANT_BOXES_95 := ocs_rho_intake
 
 .PHONY: mutant-proofs mutant-proofs-bad $(foreach m,$(MUTANT_PROOFS) $(MUTANT_BAD_PROOFS),mutant-proof-$(m))
 
@@ -62,10 +66,12 @@ $(foreach m,$(MUTANT_PROOFS) $(MUTANT_BAD_PROOFS),mutant-proof-$(m)): mutant-pro
 	for lib in $(MUTANT_CELL_LIBS); do \
 	  gzip -cdf $$lib > $(MUTANT_PROOF_DIR)/$*/in/lib/$$(basename $$lib .gz); done
 	gatesyn ref --top $(MUTANT_TOP_$*) $(foreach lib,$(MUTANT_CELL_LIBS),--lib $(lib)) \
+	  $(foreach box,$(MUTANT_BOXES_$*),--blackbox $(box)) \
 	  --findings $(MUTANT_PROOF_DIR)/$*/in/ref.findings -o $(MUTANT_PROOF_DIR)/$*/in/ref.v \
 	  $$(cat $(MUTANT_PROOF_DIR)/$*/real.f) > $(MUTANT_PROOF_DIR)/$*/ref.log 2>&1 \
 	  || { tail -n 20 $(MUTANT_PROOF_DIR)/$*/ref.log; exit 1; }
-	TOP=$(MUTANT_TOP_$*) THREADS=$(THREADS) SOURCES=$(MUTANT_PROOF_DIR)/$*/mutant.f OUT_DIR=$(MUTANT_PROOF_DIR)/$*/in \
+	TOP=$(MUTANT_TOP_$*) BOXES="$(MUTANT_BOXES_$*)" THREADS=$(THREADS) SOURCES=$(MUTANT_PROOF_DIR)/$*/mutant.f \
+	  OUT_DIR=$(MUTANT_PROOF_DIR)/$*/in \
 	  gatesyn tools/mutant_synth.tcl > $(MUTANT_PROOF_DIR)/$*/synth.log 2>&1 \
 	  || { tail -n 20 $(MUTANT_PROOF_DIR)/$*/synth.log; exit 1; }
 	{ echo "input_paths:"; \
@@ -84,9 +90,10 @@ $(foreach m,$(MUTANT_PROOFS) $(MUTANT_BAD_PROOFS),mutant-proof-$(m)): mutant-pro
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(MUTANT_PROOF_BUDGET_S)"; \
 	  echo "report_json: 'report.json'"; \
+	  echo "trace_vcd: 'difference.vcd'"; \
 	} > $(MUTANT_PROOF_DIR)/$*/job.yaml
-	cd $(MUTANT_PROOF_DIR)/$* && status=0 && { time -p eqcheck --config job.yaml > eqcheck.log 2>&1; } 2> time.txt || status=$$?; \
-	  grep -h "Verdict" eqcheck.log | cut -c 1-400; tail -n 3 time.txt; \
+	cd $(MUTANT_PROOF_DIR)/$* && status=0 && time -p eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+	  grep -h "Verdict" eqcheck.log | cut -c 1-400; grep -E "^(real|user|sys) " eqcheck.log; \
 	  if [ $$status -ne 0 ]; then echo "FAIL: mutant $*: the equivalence checker gave exit $$status"; exit 1; fi
 	echo "mutant $*: proved equal to the RTL of $(MUTANT_TOP_$*)"
 

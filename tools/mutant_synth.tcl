@@ -1,5 +1,5 @@
 # LIBRARIES
-# The proof blocks hold no memory box: a memory on the mutant's path comes as its model.
+# A memory on the mutant's path comes as its model, and modules that the mutant cannot reach may be boxes.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set_thread_count $::env(THREADS)
 read_liberty [list \
@@ -18,7 +18,8 @@ set_keep_registers
 set_memory_limit 8192
 
 # DESIGN
-read_rtl -top $::env(TOP) {*}[split [string trim [read [open $::env(SOURCES)]]] "\n"]
+set boxes [concat {*}[lmap box $::env(BOXES) {list -blackbox $box}]]
+read_rtl -top $::env(TOP) {*}$boxes {*}[split [string trim [read [open $::env(SOURCES)]]] "\n"]
 
 # SYNTHESIS
 file mkdir $::env(OUT_DIR)
