@@ -98,11 +98,11 @@ Own checks
        floorplan check (utilization, outline, keep-out, pin sides, macro
        orientation, chains, layers); ``targets-bad`` shows it failing
    * - ``make mutant-proofs``
-     - proves each surviving mutant equal to the RTL at the ports, on a copy
-       of the RTL edited by ``scripts/mutant_copy.py``; ``mutant-proofs-bad``
-       must end in a difference on the read enable of pair memory 1 stuck
-       at 0. Both fail so far, every proof ending without an answer
-       (``runs/mutant-proofs.rst``)
+     - proves each surviving mutant equal to the RTL of the block that holds
+       it, on a copy edited by ``scripts/mutant_copy.py``;
+       ``mutant-proofs-bad`` must end in a difference on the stuck-at-0 twins
+       of 18 and 3. 18 and 19 pass, 95 ends in a difference and 3 without an
+       answer, so the target fails (``runs/mutant-proofs.rst``)
    * - ``make flow-ci``
      - the flow through scan stitching fails on an unconstrained endpoint, an
        SDC line that matches nothing, an illegal macro or an unconnected
@@ -190,32 +190,39 @@ Known weaknesses
 - Mutant run mutants-a (seed 0, bench of commit ``edaf4a9``): 27 of 30
   mutants over all modules caught (90%, at least 85% required) and 19 of 20 in
   control logic (95%, at least 70% required). Four mutants survive, the same
-  as in mut_h1 and signoff-2. None is caught by a test or proved, so they
-  stay misses:
+  as in mut_h1 and signoff-2. None is caught by a test, and only 18 and 19
+  are proved, on their own blocks and outside reset (``runs/mutant-proofs.rst``):
 
   - 95 (control) inverts the reset term of the strip 2 clock gate. The gate
-    then stays shut through a reset that comes while strip 2 is idle, and the
-    strip keeps ``strip_done``, ``count_done`` and ``place_issued`` high. The
-    new ``reset_core`` step makes exactly that happen, yet the output is
-    still right, because the first ``event_start`` after the reset clears the
-    three flags before anything reads them. We know of no input sequence that
-    shows it at the ports.
+    then runs whenever no reset is active and stays shut through a reset that
+    comes while strip 2 is idle. The equivalence checker refuses the mutant
+    at the ports of stage A (run block-95): strip 2's ``pm_write_address``
+    differs while ``pm_write_enable[2]`` is low, after a reset that the
+    strip skipped. The new ``reset_core`` step makes the skipped reset happen, and
+    the output is still right, because the pair memory ignores the address
+    without a write and the first ``event_start`` clears ``strip_done``,
+    ``count_done`` and ``place_issued`` before anything reads them. Stale
+    pair words that a strip skipping its power-up reset may write land before
+    the first event, in a memory whose contents are arbitrary at power-up.
+    We know of no input sequence that shows it at the chip ports, and the
+    proof would need the pair memories in the block.
   - 18 and 19 hold the read enable of pair memory 1 and particle memory 1 at
-    1 at the macro pin. The read clock is gated by the same enable, so the
-    macro reads more only while the gate is held open, that is, during a
-    reset (or in scan shift). The extra read data are never used, since the
-    decode, the lane and the readout use read data only in the cycle after a
-    read they asked for.
+    1 at the macro pin. They are proved equal to the RTL of their memory
+    wrappers with reset and scan held off (runs block-18 and block-19). In a
+    reset the gate is open and the mutated memory reloads its read data, a
+    difference at the wrapper's ports (block-18-in-reset). It stays unseen
+    because the decode, the lane and the readout take read data only in the
+    cycle after a read they asked for. That step is not proved.
   - 3 holds bit 4 of the particle's φ cell at 1 in the ghost column of strip
     2, lane 0. Every particle stored in strip 2 has that bit set, and a key
     scored from a stale array entry has no valid bit, so it never reaches the
-    pair list.
+    pair list. The constant comes from the strip assignment in the intake,
+    not from a parameter, so the smallest block is stage A, where the checker
+    found no answer within 10 minutes (block-3).
 
   Each was built into a copy of the RTL and passed ``workload`` and the new
-  ``reset_core``. The equivalence checker gave no answer on the whole design
-  within 10 to 14 minutes for 3 and 18, nor for the stuck-at-0 twin of 18
-  that the bench fails (``runs/mutant-proofs.rst``). 19 and 95 were not run
-  through it. The reasons above therefore rest on reading the RTL.
+  ``reset_core``. All four stay misses. For 3 and 95 the reasons rest on
+  reading the RTL, and for 18 and 19 only the part during a reset does.
 - Mutant run eco-mutants (seed 0, ECO sources): 27 of 30 over all modules
   and 19 of 20 in control logic caught, with the same four survivors as
   mutants-a, kept as misses for the reasons above. Only one drawn mutant fell
