@@ -305,6 +305,30 @@ def biased_word(key, width):
     return word & ((1 << width) - 1)
 
 
+# A bank conflict between two lanes needs their heads to agree in bin and bank, which patterns
+# drawn for each register apart almost never give for lanes 0 and 2 on bank 1. In every fourth
+# block the registers of the four strips take the patterns of their strip 0 twin, with a few bits
+# flipped in every other such block.
+STRIP = re.compile(r"g_(strip|lane)\[\d+\]")
+
+
+def shared_word(prefix, name, width):
+    own = biased_word(f"{prefix} {name}", width)
+    shared = biased_word(f"{prefix} shared {STRIP.sub(lambda match: f'g_{match.group(1)}[0]', name)}", width)
+    generator = random.Random(f"{prefix} noise {name}")
+    word = 0
+    for block in range(0, width, BLOCK):
+        mask = (1 << BLOCK) - 1
+        if (block // BLOCK) % 4 == 3:
+            noise = 0
+            if (block // BLOCK) % 8 == 7:
+                noise = generator.getrandbits(BLOCK) & generator.getrandbits(BLOCK) & generator.getrandbits(BLOCK)
+            word |= (((shared >> block) & mask) ^ noise) << block
+        else:
+            word |= ((own >> block) & mask) << block
+    return word & ((1 << width) - 1)
+
+
 class Simulation:
     """Values of every net on width random patterns. Ports, registers, clock gates and macros get
     patterns seeded by their names, so both netlists see the same patterns at the same sources.
@@ -340,7 +364,7 @@ class Simulation:
         if netlist.cells[master].sequential:
             if name in self.held:
                 return self.held[name] ^ (self.mask if pin.startswith("QN") else 0)
-            return biased_word(f"{self.seed} register {name} {pin}", self.width)
+            return shared_word(f"{self.seed} register", f"{name} {pin}", self.width)
         return None
 
     def inputs_of(self, net):
@@ -723,7 +747,7 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--patterns", type=int, default=8192)
     parser.add_argument("--check-seeds", type=int, default=4, help="fresh pattern sets of the final check")
-    parser.add_argument("--attempts", type=int, default=8)
+    parser.add_argument("--attempts", type=int, default=24)
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L")
     parser.add_argument("--inserted", nargs="*", default=[],
                         help="output ports that the layout drives anew (scan outputs), as fnmatch patterns")
