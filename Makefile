@@ -344,7 +344,17 @@ SIGNOFF_JOBS ?= 2
 checks-final: $(FINAL_DIR)/$(TOP).gds
 	$(MAKE) checks NETLIST=$(FINAL_DIR)/$(TOP).v DEF=$(FINAL_DIR)/$(TOP).def
 
-signoff: $(FINAL_DIR)/$(TOP).gds clock-report checks-final supply-feed-check
-	signoff run signoff/onega_cs.toml -j $(SIGNOFF_JOBS)
+# Both revisions are built first: the ECO is laid into the base's routed database, and the hand-off
+# views of a revision are made only once its database exists. Both sign-offs and the ECO's cell
+# count then run even if one of them fails.
+signoff:
+	$(MAKE) final clock-report checks-final supply-feed-check
+	$(MAKE) $(ECO_FINAL)/$(TOP).gds eco-checks
+	$(MAKE) handoff
+	status=0; \
+	signoff run signoff/onega_cs.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/onega_cs_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) eco-changes || status=1; \
+	exit $$status
 
 include flow/handoff.mk

@@ -35,13 +35,16 @@ $(ECO_PATCH): $(FLOW_BUILD)/8_route.odb $(ECO_SYNTH_NETLIST) flow/eco_patch.py
 	cat $(ECO_LOG_DIR)/patch.log
 
 # ECO LAYOUT
+# The stage always runs at four threads, at which its records were made, so that the repair and
+# the removed cells named in the sign-off configuration repeat exactly.
 .PHONY: eco-layout
+ECO_THREADS := 4
 
 eco-layout: $(ECO_FLOW)/9_eco.odb
 
 $(ECO_FLOW)/9_eco.odb: $(ECO_PATCH) $(LAYOUT_COMMON) flow/corners.tcl flow/eco.tcl
 	mkdir -p $(ECO_LOG_DIR)
-	FLOW_DIR=$(ECO_FLOW) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) INPUT_DB=$(FLOW_BUILD)/8_route.odb \
+	FLOW_DIR=$(ECO_FLOW) THREADS=$(ECO_THREADS) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) INPUT_DB=$(FLOW_BUILD)/8_route.odb \
 	  PATCH=$(ECO_PATCH) $(PLACE_AND_ROUTE) flow/eco.tcl > $(ECO_LOG_DIR)/eco.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOG_DIR)/eco.log; exit 1; }
 	cat $(ECO_FLOW)/reports/9_eco.timing.rpt

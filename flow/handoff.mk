@@ -87,5 +87,3 @@ handoff-bad: $(HANDOFF_DIR)/base/views.done
 	fi
 	grep "^FAIL: clock to output at ff" $(HANDOFF_BAD)/views.log
 
-# The whole sign-off holds the committed views to this build.
-signoff: handoff
