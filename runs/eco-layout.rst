@@ -7,9 +7,65 @@ it. We laid it into the base's routed database (``build/flow/8_route.odb`` of
 run ``route-p3c``) without touching the frozen RTL or the base's flow scripts:
 ``make eco-final`` synthesizes the patched copy in ``build/eco/src`` with the
 base's synthesis script, works out a logic patch, edits the routed database and
-writes the final DEF, netlist and GDS to ``build/eco/flow/final``. Every figure
-below comes from run ``eco-layout-1`` (``make eco-final`` at commit ``c6607bd``, four threads)
-unless another run is named.
+writes the final DEF, netlist and GDS to ``build/eco/flow/final``. The first
+layout, ``eco-layout-1``, failed equivalence, and the layout that stands is
+``eco-layout-2`` (next section). The sections after it describe the flow with
+the figures of ``eco-layout-1`` (``make eco-final`` at commit ``c6607bd``,
+four threads) unless another run is named.
+
+Second patch (``eco-layout-2``)
+-------------------------------
+
+Sign-off's ``equiv`` found the patch of ``eco-layout-1`` wrong at strip 2's
+grant (42 registers and a ghost memory read port). The patch script matches
+nets of the two netlists by simulation, and its biased patterns almost never
+made lanes 0 and 2 meet on bank 1, because the heads of two lanes come from
+different registers that were drawn apart. In every fourth block of patterns
+the registers of the four strips now take the patterns of their strip 0 twin,
+with a few bits flipped in every other such block, so that the lanes' heads
+agree in bin and bank (commit ``e7ab4ac``). The script's own check on four
+fresh pattern sets then found 56 endpoints wrong at the first attempt, and its
+retry loop converged at the 13th (now allowed 24): 44 loads taken over and 82
+endpoints rewired with copies of their new cones.
+
+Run ``eco-layout-2`` (``make eco-final`` at commit ``e7ab4ac``, four threads)
+laid that patch into ``route-p3c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eco-layout-1``
+     - ``eco-layout-2``
+   * - patch cells (with the two pointer flops)
+     - 76
+     - 295
+   * - logic cells added, removed, moved
+     - 143, 13, 0
+     - 384, 195, 0
+   * - nets rerouted
+     - 138
+     - 575
+   * - SS setup, FF hold (router's extracted timing)
+     - +35.2 ps, +8.8 ps
+     - +49.0 ps, +8.8 ps
+   * - worst setup into and out of the pointer
+     - +114.9 ps, +202.9 ps
+     - +128.8 ps, +245.7 ps
+   * - router markers
+     - 0
+     - 0
+   * - sign-off ``equiv``
+     - fail
+     - see the whole run below
+
+The worst setup path is again the base's, strip 3's ghost memory into
+``result_residual[15]``, at +49.0 ps, so the issue loop closes in one cycle
+with room. Repair added 65 setup buffers and 26 hold buffers and removed 4.
+All eight chains hold 3,199 flops, and ``make eco-checks`` (scan shift through
+every chain, the four-state reset check and the targets) was run on this
+netlist. The 384 cells exceed the ECO's limit of 300 added plus moved, so the
+goal stands in ``signoff/pending`` with its figure.
 
 Flow
 ----
