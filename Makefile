@@ -344,12 +344,13 @@ SIGNOFF_JOBS ?= 2
 checks-final: $(FINAL_DIR)/$(TOP).gds
 	$(MAKE) checks NETLIST=$(FINAL_DIR)/$(TOP).v DEF=$(FINAL_DIR)/$(TOP).def
 
-# Both revisions are built first: the ECO is laid into the base's routed database, and the hand-off
-# views of a revision are made only once its database exists. Both sign-offs and the ECO's cell
+# Both revisions are built first: the ECO is laid into the base's routed database, its cases come
+# from the model's ECO mode, and the hand-off views of a revision are made only once its database
+# exists. Both sign-offs and the ECO's cell
 # count then run even if one of them fails.
 signoff:
 	$(MAKE) final clock-report checks-final supply-feed-check
-	$(MAKE) $(ECO_FINAL)/$(TOP).gds eco-checks
+	$(MAKE) $(ECO_FINAL)/$(TOP).gds eco-checks eco-cases
 	$(MAKE) handoff
 	status=0; \
 	signoff run signoff/onega_cs.toml -j $(SIGNOFF_JOBS) || status=1; \
