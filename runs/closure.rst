@@ -39,7 +39,7 @@ the router still finishes with no marker.
 
 The deck checks 89 of the die's 442 windows of 10 µm in a run, drawn by the
 seed. We ran ``signoff run signoff/onega_cs.toml --only drc`` on the new
-layout with the default seed and with seeds 1 to 4, each at six or seven cores
+layout with the default seed and with seeds 1 to 6, each at four to seven cores
 with its own ``--out``. ``scripts/drc_windows.py`` places each window in the
 26 by 17 grid from the window GDS that the run leaves behind.
 
@@ -82,10 +82,24 @@ with its own ``--out``. ``scripts/drc_windows.py`` places each window in the
      - 0
      - 47,425
      - 596 s
+   * - ``drc_seed_5``
+     - 5
+     - 24
+     - 0
+     - 50,281
+     - 887 s
+   * - ``drc_seed_6``
+     - 6
+     - 18
+     - 0
+     - 49,110
+     - 950 s
 
-Together the five runs checked 275 of the 442 windows (62%), spread over every
-row and column of the die, and found no marker of any rule that stock blocks
-don't break. The other 167 windows were not checked by any run. The default
+Together the seven runs checked 317 of the 442 windows (72%), spread over
+every row and column of the die, and found no marker of any rule that stock
+blocks don't break. The other 125 windows were not checked by any run; each
+further seed added fewer new windows (72 with seed 1, 18 with seed 6), and a
+run with seed 7 was stopped to free the machine for the ECO's sign-off. The default
 seed's run failed only on the pending row, which had nothing left under it,
 and the row was removed. The rules ``M1.S.6`` and ``M1.S.4-5`` that
 ``signoff-2`` counted among the stock markers (40 markers) no longer appear.
@@ -187,8 +201,8 @@ the four-state reset check and the targets.
      - not applicable
    * - DRC
      - fail, ``V0.M1.AUX.3`` 2 markers
-     - pass, 0 markers beyond stock in the default draw; 275 of 442 windows
-       clean over five seeds
+     - pass, 0 markers beyond stock in the default draw; 317 of 442 windows
+       clean over seven seeds
    * - LVS
      - pass (traced, no deck)
      - pass (traced, no deck)
@@ -206,7 +220,7 @@ memory into a lane's ``result_residual``.
 Not checked
 -----------
 
-- 167 of the die's 442 DRC windows were checked by none of the five runs.
+- 125 of the die's 442 DRC windows were checked by none of the seven runs.
 - The memories have typical models alone, so their timing at SS and FF, their
   power and the drop are estimates.
 - Survivors 3 and 95 are neither caught nor proved.
