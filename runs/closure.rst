@@ -39,7 +39,7 @@ the router still finishes with no marker.
 
 The deck checks 89 of the die's 442 windows of 10 µm in a run, drawn by the
 seed. We ran ``signoff run signoff/onega_cs.toml --only drc`` on the new
-layout with the default seed and with seeds 1 to 6, each at four to seven cores
+layout with the default seed and with seeds 1 to 8, each at four to seven cores
 with its own ``--out``. ``scripts/drc_windows.py`` places each window in the
 26 by 17 grid from the window GDS that the run leaves behind.
 
@@ -94,12 +94,25 @@ with its own ``--out``. ``scripts/drc_windows.py`` places each window in the
      - 0
      - 49,110
      - 950 s
+   * - ``drc_seed_7``
+     - 7
+     - 16
+     - 0
+     - 48,158
+     - 960 s
+   * - ``drc_seed_8``
+     - 8
+     - 11
+     - 0
+     - 48,566
+     - 919 s
 
-Together the seven runs checked 317 of the 442 windows (72%), spread over
+Together the nine runs checked 344 of the 442 windows (78%), spread over
 every row and column of the die, and found no marker of any rule that stock
-blocks don't break. The other 125 windows were not checked by any run; each
-further seed added fewer new windows (72 with seed 1, 18 with seed 6), and a
-run with seed 7 was stopped to free the machine for the ECO's sign-off. The default
+blocks don't break. The other 98 windows were not checked by any run. Each
+further seed added fewer new windows (72 with seed 1, 11 with seed 8), and a
+run with seed 9 was stopped to free the machine's memory for the ECO's
+sign-off. The default
 seed's run failed only on the pending row, which had nothing left under it,
 and the row was removed. The rules ``M1.S.6`` and ``M1.S.4-5`` that
 ``signoff-2`` counted among the stock markers (40 markers) no longer appear.
@@ -201,8 +214,8 @@ the four-state reset check and the targets.
      - not applicable
    * - DRC
      - fail, ``V0.M1.AUX.3`` 2 markers
-     - pass, 0 markers beyond stock in the default draw; 317 of 442 windows
-       clean over seven seeds
+     - pass, 0 markers beyond stock in the default draw; 344 of 442 windows
+       clean over nine seeds
    * - LVS
      - pass (traced, no deck)
      - pass (traced, no deck)
@@ -220,7 +233,7 @@ memory into a lane's ``result_residual``.
 Not checked
 -----------
 
-- 125 of the die's 442 DRC windows were checked by none of the seven runs.
+- 98 of the die's 442 DRC windows were checked by none of the nine runs.
 - The memories have typical models alone, so their timing at SS and FF, their
   power and the drop are estimates.
 - Survivors 3 and 95 are neither caught nor proved.

@@ -14,6 +14,6 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-23,6da4d1f,handoff-1,hand-off views,,,,,,,"base revision on route-p3c; Liberty at SS, TT and FF: clk minimum period 1061.5, 830.9 and 705.4 ps, clock to output 403.4, 289.7 and 225.1 ps mean; same views at 1 and 3 threads; rebuilt 5 of 5"
 2026-12-23,edaf4a9,mutants-a,mutants,,,,,,,90% of 30 and 95% of 20 in control with the reset_core step for the strip gates; survivors 3, 18, 19 and 95 as in signoff-2
 2026-12-23,c6607bd,eco-layout-1,ECO layout,35.2,0.0,8.8,,0,,"rotating priority laid into route-p3c; extracted; 143 logic cells added, 13 removed, 0 moved; 138 nets rerouted; eight chains of 3,199 flops"
-2026-12-23,2039431,drc-seeds,DRC,,,,,0,,signoff --only drc on route-p3c with the default seed and seeds 1 to 6: 0 markers beyond stock in each; 317 of 442 windows together (scripts/drc_windows.py)
+2026-12-23,2039431,drc-seeds,DRC,,,,,0,,signoff --only drc on route-p3c with the default seed and seeds 1 to 8: 0 markers beyond stock in each; 344 of 442 windows together (scripts/drc_windows.py)
 2026-12-23,20326e3,ir-feed,power and drop,,,,,,,"signoff --only power,ir with the M8 feed points: 91.8 mW; drop 1.25% on VDD and 1.30% on VSS at strip 2's particle memory"
 2026-12-23,d098070,signoff-3,whole sign-off,52.3,0.0,6.5,,0,24587,"SIGNOFF PASS, 29 checks; 1 h 43 min at -j 3, 28 GB; drop 1.30%; power 91.8 mW; clk skew 23.8 ps; mutants 90% and 95%; checks-final passes on the same netlist"
