@@ -221,14 +221,15 @@ beside other runs. Routing, clocks and crossings were not run on this layout.
 Open
 ----
 
-- The patch is wrong at strip 2's grant (``equiv`` fails). The match test by
-  simulation needs patterns that make lanes 0 and 2 meet on bank 1 far more
-  often, or a proof of each match, and the retry loop must converge before the
-  layout is redone. The layout flow itself (placement, clock, scan, routing,
-  repair and reports) would stay as it is.
-- Repair adds 67 cells, 29 of them hold buffers at five ghost memory address
-  pins.
-- ``routing``, ``clocks`` and ``crossings`` of sign-off are unchecked.
+The wrong patch of ``eco-layout-1`` is mended by the second patch: ``equiv``
+passes on ``eco-layout-2`` in the whole run ``signoff-eco-1``, which also ran
+the ``routing``, ``clocks`` and ``crossings`` checks that were missing here.
+
+- The 384 cells of ``eco-layout-2`` exceed the limit of 300. The 82 endpoints
+  that the patch rewires with copies of their new cones account for most of
+  them. A patch matched by proof instead of simulation could take over more
+  base nets and stay smaller; this was not tried.
+- Repair adds 91 cells, 26 of them hold buffers.
 
 For comparison, the base's sign-off (``signoff-2``) read +55.1 ps of setup
 and +6.4 ps of hold.
