@@ -218,6 +218,43 @@ refuted matches and rewires wrong endpoints, did not converge in three
 attempts (38, then 72 endpoints wrong), and 32,768 patterns ran out of memory
 beside other runs. Routing, clocks and crossings were not run on this layout.
 
+Whole sign-off
+--------------
+
+The whole run ``signoff-eco-1`` (``signoff run signoff/onega_cs_eco.toml -j 3
+--record``, commit ``1f304c3``, layout ``eco-layout-2``, 1 h 55 min) ended in
+SIGNOFF FAIL. Every layout and logic check passed: ``equiv`` and ``rtl``
+against the patched RTL, ``frozen`` (the pointer flops on the tree and the 195
+removed cells excepted), ``crossings``, ``structure``, timing in both modes at
+every corner (setup +51.8 ps at SS, hold +6.8 ps at FF), ``clocks``,
+``electrical``, ``routing`` (0 markers), ``drc`` (0 markers beyond stock in
+the default draw), ``lvs``, ``grid`` and ``rebuilt``. ``bench``, ``gatesim``,
+``coverage``, ``mutants``, ``power`` and ``ir`` failed because the case folder
+of the run held the base's expected outputs: ``make eco-source`` copies the
+base cases, and the ECO cases come from ``make eco-cases``, which the first
+form of ``make signoff`` did not run (now it does, commit ``65fa039``). The
+goal ``eco_cells`` read 384 against 300, which ``signoff/pending`` lists.
+
+Those checks were run again with the ECO cases, as ``--only`` runs, since a
+second whole run did not fit in the time left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - result
+   * - ``eco-function-2`` (commit ``0c48046``)
+     - design, bench, gatesim, coverage
+     - pass: 16 of 16 bench items, 24 of 24 gate-level items
+   * - ``eco-function-3`` (commit ``59c05b3``)
+     - power, ir, mutants
+     - pass: 91.7 mW, drop 1.25% on VDD and 1.30% on VSS, mutants 90% and
+       95% (survivors 3, 18, 19 and 95, as in the base)
+
+The mutant run of ``eco-function-2`` was cut short when its proof step was
+killed for lack of memory beside the whole run, and is not counted.
+
 Open
 ----
 

@@ -17,3 +17,7 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-23,2039431,drc-seeds,DRC,,,,,0,,signoff --only drc on route-p3c with the default seed and seeds 1 to 8: 0 markers beyond stock in each; 344 of 442 windows together (scripts/drc_windows.py)
 2026-12-23,20326e3,ir-feed,power and drop,,,,,,,"signoff --only power,ir with the M8 feed points: 91.8 mW; drop 1.25% on VDD and 1.30% on VSS at strip 2's particle memory"
 2026-12-23,d098070,signoff-3,whole sign-off,52.3,0.0,6.5,,0,24587,"SIGNOFF PASS, 29 checks; 1 h 43 min at -j 3, 28 GB; drop 1.30%; power 91.8 mW; clk skew 23.8 ps; mutants 90% and 95%; checks-final passes on the same netlist"
+2026-12-23,e7ab4ac,eco-layout-2,ECO layout,49.0,0.0,8.8,,0,,"second patch (strips share their patterns in every fourth block); extracted; 384 logic cells added, 195 removed, 0 moved; 575 nets rerouted; eight chains of 3,199 flops; make eco-checks passes"
+2026-12-23,1f304c3,signoff-eco-1,whole sign-off,51.8,0.0,6.8,,0,,"ECO revision; SIGNOFF FAIL: equiv, rtl, frozen, timing, clocks, routing, drc and lvs pass; bench, gatesim, coverage, mutants, power and ir read the base's expected outputs (make signoff did not build the ECO cases yet); eco_cells 384 over 300; 1 h 55 min at -j 3"
+2026-12-23,0c48046,eco-function-2,ECO function,,,,,,,"signoff --only design,bench,gatesim,coverage,mutants with the ECO cases: bench 16 of 16, gatesim 24 of 24, coverage passes; mutants cut short (the proof step was killed for lack of memory beside signoff-eco-1)"
+2026-12-23,59c05b3,eco-function-3,ECO function,,,,,,,"signoff --only power,ir,mutants,goals with the ECO cases: power 91.7 mW; drop 1.25% VDD and 1.30% VSS; mutants 90% and 95% (survivors 3, 18, 19 and 95); goals have no figures in a partial run"
