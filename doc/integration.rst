@@ -332,7 +332,7 @@ name other paths).
      - no
    * - ``onega_cs_func.sdc``, ``onega_cs_shift.sdc``
      - each mode's constraints as read on the routed design, with the port
-       budgets written against a register clock pin, so they need no helper
+       budgets written against a register clock pin, so they read without the project's own Tcl procedures
      - no
    * - ``onega_cs.pins.csv``
      - pin order from the final DEF (``flow/pin_order.py``)

@@ -8,7 +8,7 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_MODE)
 
-# The helper's port budgets are written out with their reference pin, so the file needs no helper.
+# Port budgets set by the project's own procedures are written out with their reference pin, so the file reads without them.
 set sdc $out_dir/${top}_$mode.sdc
 write_sdc $sdc
 stamp_view $sdc [list "# $revision revision, $mode mode: make handoff, flow/handoff_sdc.tcl (write_sdc)"]
