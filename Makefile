@@ -336,10 +336,13 @@ supply-feed-bad: $(FINAL_DIR)/$(TOP).gds
 
 # WHOLE SIGN-OFF
 # From a clean checkout: synthesis, layout to GDS, the clock report, the project's own checks on
-# the final netlist and layout, and the sign-off command on all of it. The sign-off runs with two
-# cores, which keeps a design of this size within the machine's memory.
+# the final netlist and layout, and the sign-off command on all of it. The sign-off runs with three
+# cores, which kept a whole run of this design within the machine's memory (signoff-3), and with
+# the release bars (--release: every check whole, an open item fails, figures against the record).
+# SIGNOFF_FLAGS= runs it without them; the record is written by a run of its own (--record).
 .PHONY: signoff checks-final
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 3
+SIGNOFF_FLAGS ?= --release
 
 checks-final: $(FINAL_DIR)/$(TOP).gds
 	$(MAKE) checks NETLIST=$(FINAL_DIR)/$(TOP).v DEF=$(FINAL_DIR)/$(TOP).def
@@ -353,8 +356,8 @@ signoff:
 	$(MAKE) $(ECO_FINAL)/$(TOP).gds eco-checks eco-cases
 	$(MAKE) handoff
 	status=0; \
-	signoff run signoff/onega_cs.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/onega_cs_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/onega_cs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/onega_cs_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-changes || status=1; \
 	exit $$status
 
