@@ -10,6 +10,12 @@ takes over single loads of its base counterpart wherever that mends endpoints an
 endpoints still wrong then get a copy of their new cone as far as it has no matching net. The
 patched base is simulated again on fresh patterns and must agree with the new netlist at every
 register, clock gate and macro input and at every output port.
+
+With --refine, a fresh pattern set on which an attempt is found wrong joins the patterns of the
+next attempt, so that the matches and take-overs are judged on the case they missed; the attempt
+that passes is checked on pattern sets that it never saw. With --sharing groups, the strips'
+registers copy a strip drawn for each pattern in every fourth block, so that any two lanes meet
+on a bank on some patterns.
 """
 import argparse
 import fnmatch
@@ -312,9 +318,44 @@ def biased_word(key, width):
 STRIP = re.compile(r"g_(strip|lane)\[\d+\]")
 
 
+SHARING = "strip0"
+
+
+def leader_masks(prefix, width):
+    """For every pattern of every fourth block, the strip whose twin each strip copies: drawn
+    uniformly and apart for each strip, so that any subset of the strips agrees on some patterns."""
+    key = (prefix, width)
+    if key not in LEADERS:
+        generator = random.Random(f"{prefix} leaders")
+        masks = [[0] * 4 for _ in range(4)]
+        for block in range(0, width, BLOCK):
+            if (block // BLOCK) % 4 != 3:
+                continue
+            for strip in range(4):
+                high, low = generator.getrandbits(BLOCK), generator.getrandbits(BLOCK)
+                full = (1 << BLOCK) - 1
+                for leader in range(4):
+                    bits = (high if leader & 2 else full ^ high) & (low if leader & 1 else full ^ low)
+                    masks[strip][leader] |= bits << block
+        LEADERS[key] = masks
+    return LEADERS[key]
+
+
+LEADERS = {}
+
+
 def shared_word(prefix, name, width):
     own = biased_word(f"{prefix} {name}", width)
-    shared = biased_word(f"{prefix} shared {STRIP.sub(lambda match: f'g_{match.group(1)}[0]', name)}", width)
+    match = STRIP.search(name)
+    if SHARING == "groups" and match:
+        strip = int(re.search(r"\[(\d+)\]", match.group(0)).group(1))
+        masks = leader_masks(prefix, width)[strip]
+        shared = 0
+        for leader in range(4):
+            twin = STRIP.sub(lambda item: f"g_{item.group(1)}[{leader}]", name)
+            shared |= biased_word(f"{prefix} shared {twin}", width) & masks[leader]
+    else:
+        shared = biased_word(f"{prefix} shared {STRIP.sub(lambda match: f'g_{match.group(1)}[0]', name)}", width)
     generator = random.Random(f"{prefix} noise {name}")
     word = 0
     for block in range(0, width, BLOCK):
@@ -336,10 +377,13 @@ class Simulation:
 
     def __init__(self, netlist, width, seed, held=None):
         self.netlist = netlist
-        self.width = width
-        self.mask = (1 << width) - 1
+        self.seeds = tuple(seed) if isinstance(seed, (tuple, list)) else (seed,)
+        self.block = width
+        self.width = width * len(self.seeds)
+        self.mask = (1 << self.width) - 1
         self.seed = seed
         self.held = held or {}
+        self.cache = {}
         self.values = {}
         for net in sorted(set(netlist.drivers) | netlist.inputs):
             self.evaluate(net)
@@ -349,10 +393,10 @@ class Simulation:
         if net.startswith("<const"):
             return self.mask if net[6] == "1" else 0
         if net in netlist.inputs:
-            return biased_word(f"{self.seed} port {net}", self.width)
+            return self.joined(lambda seed: biased_word(f"{seed} port {net}", self.block))
         driver = netlist.drivers.get(net)
         if driver is None:
-            return biased_word(f"{self.seed} undriven {net}", self.width)
+            return self.joined(lambda seed: biased_word(f"{seed} undriven {net}", self.block))
         name, pin = driver
         if name == "<assign>":
             return None
@@ -364,8 +408,18 @@ class Simulation:
         if netlist.cells[master].sequential:
             if name in self.held:
                 return self.held[name] ^ (self.mask if pin.startswith("QN") else 0)
-            return shared_word(f"{self.seed} register", f"{name} {pin}", self.width)
+            key = f"{name} {pin}"
+            if key not in self.cache:
+                self.cache[key] = self.joined(lambda seed: shared_word(f"{seed} register", key, self.block))
+            return self.cache[key]
         return None
+
+    def joined(self, word):
+        """Patterns of every seed, one after the other."""
+        value = 0
+        for index, seed in enumerate(self.seeds):
+            value |= word(seed) << (index * self.block)
+        return value
 
     def inputs_of(self, net):
         name, pin = self.netlist.drivers[net]
@@ -474,14 +528,14 @@ class Patch:
         self.lines.append([kind, instance, pin, net])
 
 
-def build_patch(args, cells, new, runs, blacklist, forced):
+def build_patch(args, cells, new, runs, blacklist, forced, seeds=(1,)):
     """One attempt: the base is read afresh, patched in place and returned with the patch and the
     matches the attempt relied on."""
     new_run, held_run, new_registers, reach = runs
     base = Netlist(args.base, cells)
-    width = args.patterns
-    mask = (1 << width) - 1
-    base_run = Simulation(base, width, 1)
+    base_run = Simulation(base, args.patterns, seeds)
+    width = base_run.width
+    mask = base_run.mask
 
     def base_net(name, pin):
         if name == "<port>":
@@ -749,10 +803,17 @@ def main():
     parser.add_argument("--check-seeds", type=int, default=4, help="fresh pattern sets of the final check")
     parser.add_argument("--attempts", type=int, default=24)
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L")
+    parser.add_argument("--sharing", choices=("strip0", "groups"), default="strip0",
+                        help="in every fourth block, strips copy strip 0 (strip0) or a strip drawn for each pattern")
+    parser.add_argument("--refine", action="store_true",
+                        help="add the pattern sets that refute an attempt to the next one's, in place of"
+                        " copying the cones of the endpoints found wrong")
     parser.add_argument("--inserted", nargs="*", default=[],
                         help="output ports that the layout drives anew (scan outputs), as fnmatch patterns")
     args = parser.parse_args()
 
+    global SHARING
+    SHARING = args.sharing
     cells = read_liberty(args.liberty)
     base = Netlist(args.base, cells)
     new = Netlist(args.new, cells)
@@ -788,15 +849,22 @@ def main():
     # ATTEMPTS
     # A new net whose match the fresh patterns refute is copied in the next attempt, and an endpoint
     # found wrong is rewired.
+    # With --refine, each attempt is checked on pattern sets of its own, and a set on which the
+    # patched base differs joins the patterns of the next attempt, which then sees the case that its
+    # matches and take-overs missed.
     checks_new = [Simulation(new, width, seed) for seed in range(2, 2 + args.check_seeds)]
     blacklist = set()
     forced = set()
+    seeds = [1]
+    next_seed = 2 + args.check_seeds
     for attempt in range(1, args.attempts + 1):
         patched, patch, used, substitutions, rewired, base_net = build_patch(
-            args, cells, new, (new_run, held_run, new_registers, reach), blacklist, forced)
+            args, cells, new, (new_run, held_run, new_registers, reach), blacklist, forced, tuple(seeds))
         refuted = set()
         wrong = set()
+        failing = []
         for check_new in checks_new:
+            before = (len(refuted), len(wrong))
             check_base = Simulation(patched, width, check_new.seed)
             for net, found, inverted in used:
                 expected = check_new.values[net] ^ (check_new.mask if inverted else 0)
@@ -807,10 +875,20 @@ def main():
                     continue
                 if check_base.values.get(base_net(name, pin)) != check_new.values[net]:
                     wrong.add((name, pin))
+            if (len(refuted), len(wrong)) != before:
+                failing.append(check_new.seed)
         print(f"attempt {attempt}: {len(substitutions)} loads taken over, {rewired} endpoints rewired,"
-              f" {len(refuted)} matches refuted, {len(wrong)} endpoints wrong on fresh patterns")
+              f" {len(refuted)} matches refuted, {len(wrong)} endpoints wrong on fresh patterns"
+              f"{f' (pattern sets {seeds})' if args.refine else ''}", flush=True)
         if not wrong and not refuted:
             break
+        if args.refine:
+            seeds += failing
+            new_run = Simulation(new, width, tuple(seeds))
+            held_run = Simulation(new, width, tuple(seeds), held={name: 0 for name in new_registers})
+            checks_new = [Simulation(new, width, seed) for seed in range(next_seed, next_seed + args.check_seeds)]
+            next_seed += args.check_seeds
+            continue
         covered = set()
         for target, net, name, pin, reached_endpoints in substitutions:
             if reached_endpoints & wrong:
