@@ -353,7 +353,7 @@ checks-final: $(FINAL_DIR)/$(TOP).gds
 # count then run even if one of them fails.
 signoff:
 	$(MAKE) final clock-report checks-final supply-feed-check
-	$(MAKE) $(ECO_FINAL)/$(TOP).gds eco-checks eco-cases
+	$(MAKE) $(ECO_FINAL)/$(TOP).gds eco-checks eco-cases eco-frozen-check
 	$(MAKE) handoff
 	status=0; \
 	signoff run signoff/onega_cs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

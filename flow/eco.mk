@@ -95,3 +95,27 @@ eco-changes-bad: eco-changes
 eco-checks: $(ECO_FINAL)/$(TOP).gds
 	$(MAKE) checks NETLIST=$(ECO_FINAL)/$(TOP).v DEF=$(ECO_FINAL)/$(TOP).def CHAIN_REPORT=$(ECO_FLOW)/reports/scan_chains.rpt \
 	  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) CHECK_DIR=build/checks/eco
+
+# FROZEN EXCEPTIONS
+# The [frozen] except list of the ECO's sign-off configuration is the pointer flops and the cells
+# that the change report names as removed: eco-frozen writes it, eco-frozen-check compares, and
+# eco-frozen-bad shows the comparison failing on a copy of the configuration without one entry.
+.PHONY: eco-frozen eco-frozen-check eco-frozen-bad
+ECO_CONFIG := signoff/onega_cs_eco.toml
+
+ECO_REMOVED := $(ECO_FLOW)/reports/9_eco.removed.rpt
+
+eco-frozen: $(ECO_FLOW)/9_eco.odb
+	python3 flow/eco_changes.py --base $(FLOW_BUILD)/8_route.def --eco $(ECO_FLOW)/9_eco.def > $(ECO_REMOVED)
+	python3 flow/eco_frozen.py --report $(ECO_REMOVED) --config $(ECO_CONFIG)
+
+eco-frozen-check: $(ECO_FLOW)/9_eco.odb
+	python3 flow/eco_changes.py --base $(FLOW_BUILD)/8_route.def --eco $(ECO_FLOW)/9_eco.def > $(ECO_REMOVED)
+	python3 flow/eco_frozen.py --report $(ECO_REMOVED) --config $(ECO_CONFIG) --check
+
+eco-frozen-bad: eco-frozen-check
+	mkdir -p $(ECO_FLOW)/bad
+	sed '/^except = \[/ s/"u_update.u_issue.priority_pointer\*", //' $(ECO_CONFIG) > $(ECO_FLOW)/bad/eco.toml
+	if python3 flow/eco_frozen.py --report $(ECO_REMOVED) --config $(ECO_FLOW)/bad/eco.toml --check; then \
+	  echo "FAIL: the except list check passed a list without the pointer flops"; exit 1; \
+	fi

@@ -16,33 +16,13 @@ gds = "build/eco/flow/final/onega_cs.gds"
 [frozen]
 start = "build/flow/8_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_update.u_issue.priority_pointer*", "_122418_", "_130708_", "_130716_", "_130720_", "_136642_",
-  "_159046_", "_170426_", "_170427_", "_170428_", "_170429_", "_170430_", "_170431_", "_170432_",
-  "_170434_", "_170435_", "_170436_", "_170437_", "_170438_", "_170439_", "_170440_", "_170441_",
-  "_170442_", "_170443_", "_170444_", "_170445_", "_170446_", "_170447_", "_170448_", "_170449_",
-  "_170450_", "_170451_", "_170452_", "_170453_", "_170454_", "_170455_", "_170457_", "_170458_",
-  "_170459_", "_170460_", "_170461_", "_170462_", "_170463_", "_170464_", "_170465_", "_170466_",
-  "_170467_", "_170468_", "_170469_", "_170470_", "_170471_", "_170472_", "_170473_", "_170475_",
-  "_183271_", "_183272_", "_183394_", "_183399_", "_183400_", "_183405_", "_183406_", "_185734_",
-  "_185810_", "_194840_", "_194841_", "_195176_", "_195177_", "_195331_", "_195332_", "_195333_",
-  "_195334_", "_195335_", "_195336_", "_195337_", "_195338_", "_195339_", "_195340_", "_195341_",
-  "_195342_", "_195343_", "_195344_", "_195345_", "_195346_", "_195347_", "_195348_", "_195349_",
-  "_195350_", "_195351_", "_195352_", "_195353_", "_195354_", "_195355_", "_195356_", "_195357_",
-  "_195358_", "_195359_", "_195360_", "_195361_", "_195362_", "_195363_", "_195364_", "_195365_",
-  "_195366_", "_195367_", "_195368_", "_195369_", "_195370_", "_195371_", "_195372_", "_199565_",
-  "_199566_", "_199567_", "_199881_", "_199882_", "_199883_", "_199884_", "_199885_", "_199886_",
-  "_199888_", "_199890_", "_199892_", "_199893_", "_199894_", "_199895_", "_199896_", "_199897_",
-  "_199898_", "_199899_", "_199900_", "_199901_", "_199902_", "_199903_", "_199904_", "_199906_",
-  "_199908_", "_199909_", "_200086_", "_200105_", "_200111_", "_203347_", "_203348_", "_203474_",
-  "_203862_", "_203864_", "_203865_", "_203866_", "_203867_", "_203868_", "_203869_", "_203870_",
-  "_203871_", "_203872_", "_203873_", "_203874_", "_203875_", "_203876_", "_203877_", "_203878_",
-  "_203879_", "_203880_", "_203881_", "_203882_", "_203883_", "_203884_", "_203885_", "_203886_",
-  "_203887_", "_203888_", "_203889_", "_203890_", "_203891_", "_203892_", "_203893_", "_203894_",
-  "_205061_", "_205100_", "_207369_", "_207428_", "hold7613", "hold7614", "hold7615", "hold7804",
-  "hold7805", "hold7806", "hold8061", "hold8062", "hold8282", "rebuffer1218", "rebuffer3445",
-  "rebuffer3593", "rebuffer3602", "rebuffer3609", "rebuffer420", "rebuffer453", "rebuffer6878",
-  "rebuffer6879"]
-reason = "the pointer flops are new and join a leaf net of the lane clock tree; the others are the cells of the old grant and decode queue logic that the patch left without loads and removed, as make eco-changes lists them"
+except = ["u_update.u_issue.priority_pointer*", "_122418_", "_159046_", "_170426_", "_170446_",
+  "_170447_", "_170448_", "_170449_", "_170450_", "_170451_", "_170452_", "_170453_", "_170454_",
+  "_170455_", "_170459_", "_170460_", "_170461_", "_170462_", "_170463_", "_170464_", "_170465_",
+  "_170466_", "_170467_", "_170468_", "_170469_", "_170470_", "_170471_", "_170472_", "_170473_",
+  "_170475_", "hold7804", "hold7805", "hold7806", "hold8061", "hold8062", "hold8282",
+  "rebuffer420", "rebuffer6878", "rebuffer6879"]
+reason = "the pointer flops are new and join a leaf net of the lane clock tree; the others are the cells of the old grant and decode queue logic that the patch left without loads and removed, as make eco-frozen writes them from the change report"
 
 [[goal]]
 figure = "eco_cells"
