@@ -361,4 +361,12 @@ signoff:
 	$(MAKE) eco-changes || status=1; \
 	exit $$status
 
+# RELEASE
+# make signoff under a watch that records its wall time and the peak memory of its whole process
+# tree in build/release.mem.
+.PHONY: release
+release:
+	mkdir -p build
+	python3 scripts/peak_memory.py --log build/release.mem -- $(MAKE) signoff
+
 include flow/handoff.mk

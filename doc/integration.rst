@@ -233,7 +233,7 @@ Revisions
      - rotating (:doc:`spec`)
      - ``build/eco/flow/9_eco.odb``, ``build/eco/flow/final/onega_cs.v``, made
        by its script on the base's routed database
-     - ``views/eco/``, once built
+     - ``views/eco/``
 
 Both revisions define the cell ``onega_cs`` in the libraries ``onega_cs_ss``,
 ``onega_cs_tt`` and ``onega_cs_ff``, with the same outline, pin shapes and

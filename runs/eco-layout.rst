@@ -8,10 +8,108 @@ run ``route-p3c``) without touching the frozen RTL or the base's flow scripts:
 ``make eco-final`` synthesizes the patched copy in ``build/eco/src`` with the
 base's synthesis script, works out a logic patch, edits the routed database and
 writes the final DEF, netlist and GDS to ``build/eco/flow/final``. The first
-layout, ``eco-layout-1``, failed equivalence, and the layout that stands is
-``eco-layout-2`` (next section). The sections after it describe the flow with
-the figures of ``eco-layout-1`` (``make eco-final`` at commit ``c6607bd``,
-four threads) unless another run is named.
+layout, ``eco-layout-1``, failed equivalence; the second, ``eco-layout-2``,
+passed it with 384 cells against the limit of 300; the layout that stands is
+``eco-layout-3`` (next section), with 129. The sections after it describe the
+flow with the figures of ``eco-layout-1`` (``make eco-final`` at commit
+``c6607bd``, four threads) unless another run is named.
+
+Third patch (``eco-layout-3``)
+------------------------------
+
+The second patch grew to 295 cells because its retry loop answered every
+endpoint that the fresh pattern sets found wrong by copying that endpoint's
+new cone (82 of them), and blacklisted the take-overs behind it. The cause of
+the wrong endpoints was the patterns, not the take-overs' idea: the main set
+had not shown the case that a fresh set then found. Two changes to
+``flow/eco_patch.py`` (commit ``761e4c4``):
+
+- ``--refine``: a fresh pattern set on which an attempt is wrong joins the
+  patterns of the next attempt, and nothing is blacklisted or forced. The next
+  attempt judges its matches and take-overs on the case that it missed, and
+  the attempt that passes is checked on four pattern sets that it never saw.
+- ``--sharing groups``: in every fourth block of patterns each strip's
+  registers copy those of a strip drawn for each pattern (any strip, itself
+  included), so that every subset of lanes, not only all four at once, meets
+  on a bank on some patterns.
+
+The source words are now generated once for each register and pattern set,
+which took an attempt from about five minutes to seconds; with the old
+settings the script still gives the same 295-cell patch, in 7 minutes in
+place of 70. The study runs of five settings (8,192 patterns a set unless named) on the netlists of
+``route-p3c`` and the ECO's synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - settings
+     - attempts
+     - patch cells
+   * - strip 0 shared, blacklist (``eco-layout-2``)
+     - 13
+     - 295
+   * - groups, blacklist
+     - 16
+     - 294
+   * - groups, blacklist, 32,768 patterns a set
+     - 3
+     - 107
+   * - strip 0 shared, ``--refine``
+     - 4 (pattern sets 1, 2, 6, 7, 13)
+     - 119
+   * - groups, ``--refine`` (``eco-layout-3``)
+     - 2 (pattern sets 1 to 4)
+     - 101
+
+Run ``eco-layout-3`` (``make eco-final`` at commit ``761e4c4``, four threads,
+5 min 30 s from synthesis to GDS) laid the last into ``route-p3c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eco-layout-3``
+   * - patch cells (with the two pointer flops)
+     - 101 (46 loads taken over, 20 endpoints rewired)
+   * - logic cells added, removed, resized, moved
+     - 129, 38, 0, 0
+   * - repair
+     - 38 cells sized up for setup (in place), 28 hold buffers
+   * - nets touched by the patch
+     - 205
+   * - SS setup, FF hold (router's extracted timing)
+     - +35.8 ps, +8.8 ps
+   * - worst setup into and out of the pointer
+     - +54.3 ps, +176.2 ps
+   * - router markers
+     - 0
+
+The worst setup path now runs through the patch: from ``u_update.phase[0]``
+through the new grant cells (``eco_40``, ``eco_58``, ``eco_46``) into strip
+2's decode queue (``pair_queue[62]``), at +35.8 ps against +49.5 ps in the
+base, so the issue loop still closes in one cycle. Legalization placed the 31
+new cells that had no free site within reach up to 12 rows from their start
+(``priority_pointer[0]`` by 20.2 µm); no unchanged cell moved. The pointer
+flops joined leaf nets of the ``clk`` tree 2.5 and 2.0 µm from their buffers,
+and chains 3 and 7. Sign-off checked this layout in the run ``eco-record-2`` (``signoff run
+signoff/onega_cs_eco.toml --only equiv,frozen,goals,size,placement,bench,power,slack
+--record``, commit ``fd4e753``, four cores, 24 min): all eight pass. ``equiv``
+proves the final netlist equal to the patched RTL (with ``scan_en`` and
+``scan_mode`` at 0); ``frozen`` passes with the pointer flops and 38 removed
+cells excepted; the goal ``eco_cells`` reads 129 of at most 300; setup at SS
++52.4 ps (the base's path out of strip 3's ghost memory; the path through the
+new grant cells into ``pair_queue[62]`` follows at +52.8 ps, which the router's
+timing put at +35.8 ps), hold at FF +6.6 ps; bench 16 of 16 against the ECO
+model; power 91.7 mW. Its figures are the revision's record in
+``runs/signoff.csv``. ``make eco-checks`` passes on the final netlist (scan
+shift through the eight chains of 3,199 flops, the four-state reset check and
+the targets: 121,751 logic cells, 60.98% utilization after layout).
+
+The sign-off configuration's ``[frozen]`` list of
+exceptions (the pointer flops and the 38 removed cells) is written from the
+change report by ``make eco-frozen`` and compared by ``make
+eco-frozen-check``, whose failing case ``make eco-frozen-bad`` drops the
+pointer flops from a copy.
 
 Second patch (``eco-layout-2``)
 -------------------------------
