@@ -21,7 +21,7 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-23,1f304c3,signoff-eco-1,whole sign-off,51.8,0.0,6.8,,0,,"ECO revision; SIGNOFF FAIL: equiv, rtl, frozen, timing, clocks, routing, drc and lvs pass; bench, gatesim, coverage, mutants, power and ir read the base's expected outputs (make signoff did not build the ECO cases yet); eco_cells 384 over 300; 1 h 55 min at -j 3"
 2026-12-23,0c48046,eco-function-2,ECO function,,,,,,,"signoff --only design,bench,gatesim,coverage,mutants with the ECO cases: bench 16 of 16, gatesim 24 of 24, coverage passes; mutants cut short (the proof step was killed for lack of memory beside signoff-eco-1)"
 2026-12-23,59c05b3,eco-function-3,ECO function,,,,,,,"signoff --only power,ir,mutants,goals with the ECO cases: power 91.7 mW; drop 1.25% VDD and 1.30% VSS; mutants 90% and 95% (survivors 3, 18, 19 and 95); goals have no figures in a partial run"
-2026-12-23,5d40942,release-0,release (stopped),,,,,0,,"make signoff from a clean clone: base synthesis to GDS, clock report and checks-final in 13 min, 8_route.def byte-identical to route-p3c's; stopped in the ECO's patch step (70 min with the old patch script) once the patch was replaced"
+2026-12-23,5d40942,release-0,release (stopped),,,,,,,"make signoff from a clean clone: base synthesis to GDS, clock report and checks-final in 13 min, 8_route.def byte-identical to route-p3c's; stopped in the ECO's patch step (70 min with the old patch script) once the patch was replaced"
 2026-12-23,761e4c4,eco-patch-study,ECO patch,,,,,,,"flow/eco_patch.py on route-p3c and the ECO synthesis: strip0+blacklist 295 cells (13 attempts, 7 min), groups+blacklist 294 (16), groups at 32768 patterns 107 (3), strip0+refine 119 (4), groups+refine 101 (2 attempts, 3.6 min)"
 2026-12-23,761e4c4,eco-layout-3,ECO layout,35.8,0.0,8.8,,0,,"third patch (--sharing groups --refine); extracted; 129 logic cells added (101 patch, 28 hold buffers; 38 sized up), 38 removed, 0 moved; 205 nets touched; chains 8 x 3,199; make eco-checks passes; 5 min 30 s"
 2026-12-23,fd4e753,eco-record-2,ECO sign-off (partial),52.4,0.0,6.6,,,,"signoff --only equiv,frozen,goals,size,placement,bench,power,slack --record: all pass; eco_cells 129 of 300; power 91.7 mW; grant path +52.8 ps; figures recorded"
