@@ -269,7 +269,9 @@ Each revision has Liberty views at three corners, written by
      - 225.1 ps
 
 At SS the minimum period leaves 49.5 ps of the 1,111 ps period, the router's
-setup slack. Clock to output is read at an ideal clock edge and the smallest
+setup slack. The ECO revision's views (layout ``eco-layout-3``, commit
+``fd4e753``) give 403.5, 289.8 and 225.1 ps of clock to output at SS, TT and
+FF. Clock to output is read at an ideal clock edge and the smallest
 load of the table.
 
 The views are written so that they hold at the top:
