@@ -25,3 +25,5 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-23,761e4c4,eco-patch-study,ECO patch,,,,,,,"flow/eco_patch.py on route-p3c and the ECO synthesis: strip0+blacklist 295 cells (13 attempts, 7 min), groups+blacklist 294 (16), groups at 32768 patterns 107 (3), strip0+refine 119 (4), groups+refine 101 (2 attempts, 3.6 min)"
 2026-12-23,761e4c4,eco-layout-3,ECO layout,35.8,0.0,8.8,,0,,"third patch (--sharing groups --refine); extracted; 129 logic cells added (101 patch, 28 hold buffers; 38 sized up), 38 removed, 0 moved; 205 nets touched; chains 8 x 3,199; make eco-checks passes; 5 min 30 s"
 2026-12-23,fd4e753,eco-record-2,ECO sign-off (partial),52.4,0.0,6.6,,,,"signoff --only equiv,frozen,goals,size,placement,bench,power,slack --record: all pass; eco_cells 129 of 300; power 91.7 mW; grant path +52.8 ps; figures recorded"
+2026-12-23,3184149,release-1 base,release sign-off,52.3,0.0,6.5,,0,24587,"make release from a clean clone: signoff --release on onega_cs: SIGNOFF PASS, 30 checks, record 17 of 17; drop 1.30%; power 91.8 mW; 1 h 31 min at -j 3"
+2026-12-23,3184149,release-1 eco,release sign-off,52.4,0.0,6.6,,0,,"signoff --release on onega_cs-eco: SIGNOFF PASS, 31 checks, record 18 of 18; 129 cells added, 38 removed, 0 moved; drop 1.30%; power 91.7 mW; make release 3 h 17 min in all, peak 40.1 GB over the process tree"
