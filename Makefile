@@ -223,6 +223,9 @@ NETLIST ?= $(FLOW_BUILD)/6_place.v
 DEF ?= $(FLOW_BUILD)/6_place.def
 FLOORPLAN_DEF ?= $(FLOW_BUILD)/2_floorplan.def
 CHAIN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.rpt
+# The reset check reads the synthesized netlist, under a name of its own, so that a revision's
+# checks can give theirs without turning the synthesis rule into a rule for that file.
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 CHECK_DIR := build/checks/$(notdir $(FLOW_BUILD))
 CHECK_MODELS := $(foreach model,$(wildcard macros/*.v),--model $(model))
 CHECK_SIMULATE := SIMULATE_CHECK="$(SIMULATE_CHECK)"
@@ -272,7 +275,7 @@ scan-shift-bad: $(CELL_MODELS)
 
 # FOUR-STATE RESET
 reset-xcheck: $(CELL_MODELS)
-	$(CHECK_SIMULATE) python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --netlist $(SYNTH_NETLIST) \
+	$(CHECK_SIMULATE) python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --netlist $(XCHECK_NETLIST) \
 	  --cells $(CELL_MODELS) $(CHECK_MODELS) --out $(CHECK_DIR)/reset_xcheck
 
 # The check must fail on an RTL copy whose out_tvalid flop has no reset.

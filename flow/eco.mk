@@ -94,7 +94,7 @@ eco-changes-bad: eco-changes
 # Scan shift, reset X-check and targets on the ECO's final netlist and layout.
 eco-checks: $(ECO_FINAL)/$(TOP).gds
 	$(MAKE) checks NETLIST=$(ECO_FINAL)/$(TOP).v DEF=$(ECO_FINAL)/$(TOP).def CHAIN_REPORT=$(ECO_FLOW)/reports/scan_chains.rpt \
-	  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) CHECK_DIR=build/checks/eco
+	  RTL_FILES="$(ECO_RTL_FILES)" XCHECK_NETLIST=$(ECO_SYNTH_NETLIST) CHECK_DIR=build/checks/eco
 
 # FROZEN EXCEPTIONS
 # The [frozen] except list of the ECO's sign-off configuration is the pointer flops and the cells
