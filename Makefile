@@ -47,7 +47,7 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/hash/synth
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 
 $(FLOW_BUILD)/hash/floorplan: $(SYNTH_NETLIST) FORCE
-	@$(call hash_inputs,$(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/power_grid.tcl,$(PNR_VERSION) $(FLOW_HOME))
+	@$(call hash_inputs,$(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/pins.csv,$(PNR_VERSION) $(FLOW_HOME))
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/hash/floorplan
 	$(call run_stage,NETLIST=$(SYNTH_NETLIST),flow/floorplan.tcl)

@@ -242,21 +242,37 @@ foreach {lower upper} {0 1 3 2} {
 }
 
 # KEEP-OUT
-# The rows are shortened at the corner as well as blocked, so that no tap or endcap lands there.
+# The chip places its process and voltage monitor in the 15 x 15 um square at the die's south-east
+# corner and wires it from the south and east die edges, so the square holds nothing of the block
+# on any layer. A guard band of 0.09 um along its west and north sides, more than the widest
+# spacing rule of M1 to M7 (0.072 um), keeps the block's shapes clear of what the chip draws in the
+# square. The band ends 0.03 um below the row boundary at 15.12 um, so that the rails on that
+# boundary keep their spacing to it and run on to the core's east edge. Over the square and its
+# band the floorplan sets a routing obstruction on each of M1 to M7 and a placement blockage, and
+# it shortens the rows that reach into it, so that no tap or endcap lands there. The power grid
+# generator cuts its rails and straps short of the obstructions by their spacing rule. The outline
+# above was computed at RTL freeze with the whole square deducted from the core, and is kept.
+set keepout_guard 0.09
+set keepout_box [list [expr {$die_width - $keepout}] 0.0 $die_width $keepout]
+set guard_box [list [expr {$die_width - $keepout - $keepout_guard}] 0.0 $die_width [expr {$keepout + $keepout_guard}]]
+lassign $guard_box guard_left guard_bottom guard_right guard_top
+foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}[lmap value $guard_box {units $value}]
+}
 set core_right [expr {$margin + $width}]
-set keepout_box [list [expr {$core_right - $keepout}] $margin $core_right [expr {$margin + $keepout}]]
-set blockage [odb::dbBlockage_create $block {*}[lmap value $keepout_box {units $value}]]
+set blockage [odb::dbBlockage_create $block [units $guard_left] [units $margin] [units $core_right] [units $guard_top]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[microns [$box yMin]] >= $margin + $keepout || [microns [$box xMax]] <= $core_right - $keepout} continue
+  if {[microns [$box yMin]] >= $guard_top - 1e-6 || [microns [$box xMax]] <= $guard_left} continue
   lassign [$row getOrigin] x y
   set row_site [$row getSite]
-  set sites [expr {int(floor(([units [expr {$core_right - $keepout}]] - $x) / double([$row_site getWidth])))}]
+  set sites [expr {int(floor(([units $guard_left] - $x) / double([$row_site getWidth])))}]
   set name [$row getName]
   set orientation [$row getOrient]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $row_site $x $y $orientation HORIZONTAL $sites [$row_site getWidth]
 }
+set blocked_core [expr {($core_right - $guard_left) * ($guard_top - $margin)}]
 
 # MACRO CHECK
 # Macros must lie inside the core, on the macro grid, in R0 or MY, and apart from each other and
@@ -277,7 +293,7 @@ foreach inst [$block getInsts] {
   if {$x < -1e-6 || $y < -1e-6 || [microns [$box xMax]] > $margin + $width + 1e-6 || [microns [$box yMax]] > $margin + $height + 1e-6} {
     error "$name lies outside the core"
   }
-  foreach other [concat $placed [list $keepout_box]] {
+  foreach other [concat $placed [list $guard_box]] {
     lassign $other left bottom right top
     if {[microns [$box xMin]] < $right && [microns [$box xMax]] > $left && [microns [$box yMin]] < $top && [microns [$box yMax]] > $bottom} {
       error "$name overlaps another macro or the keep-out"
@@ -287,18 +303,6 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
 
-# PINS
-# Inputs enter on the west edge and results leave on the east edge; the register port is on the
-# north edge above its logic. Edges along flush macros and the keep-out get no pins.
-set west_pins {clk rst_n cand_tvalid cand_tready cand_tdata[*] cand_tlast rho_valid rho_ready rho_data[*] scan_en scan_mode scan_in[*]}
-set east_pins {out_tvalid out_tready out_tdata[*] out_tlast scan_out[*]}
-set north_pins {reg_clk reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}
-set pin_margin 2.0
-set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:[expr {$margin + $pin_margin}]-[expr {$margin + $record_y - $pin_margin}]
-set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:[expr {$margin + $keepout + $pin_margin}]-[expr {$margin + $height - $pin_margin}]
-set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:[expr {$margin + $record_east + $pin_margin}]-[expr {$margin + $width - $pin_margin}]
-place_pins -hor_layers M4 -ver_layers M5
-
 # TAPS
 # Rows stop 3 um above and below each macro, past the 2 um halo of the macro grid, so that the
 # rails next to a macro still meet the core's M5 straps.
@@ -306,6 +310,148 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master -hal
 
 # POWER GRID
 source [file join [file dirname [info script]] power_grid.tcl]
+
+# PINS
+# Every signal pin stands where the pin order flow/pins.csv puts it, placed and fixed by place_pin;
+# no pin placer runs. A pin is the layer's least width wide and as deep as the layer's least area
+# needs, on a track of its layer, touching its die edge. On the north edge a slot over one of the
+# core's M5 supply straps, found here from the grid just built, moves one pitch on, so that the
+# pin's own track runs down into the core. The script stops on a port that the order leaves out or
+# names twice, on a pin off its layer's tracks, in the keep-out, or beside a macro that stands at
+# that edge of the core.
+set plan_path [file join [file dirname [info script]] pins.csv]
+
+proc expand_slots {words} {
+  set names {}
+  foreach word $words {
+    if {[regexp {^(.+)\[([0-9]+):([0-9]+)\]$} $word -> base first last]} {
+      set step [expr {$first <= $last ? 1 : -1}]
+      for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+        lappend names "$base\[$bit\]"
+      }
+    } else {
+      lappend names $word
+    }
+  }
+  return $names
+}
+
+# Spans of the core's M5 supply straps along the north edge, widened by one M5 track on each side.
+set m5 [$tech findLayer M5]
+set m5_pitch [microns [$m5 getPitch]]
+set strap_spans {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m5} continue
+      if {[microns [$box yMax]] < $margin + $height - 1.0} continue
+      lappend strap_spans [list [expr {[microns [$box xMin]] - $m5_pitch}] [expr {[microns [$box xMax]] + $m5_pitch}]]
+    }
+  }
+}
+proc over_strap {x} {
+  global strap_spans
+  foreach span $strap_spans {
+    if {$x >= [lindex $span 0] - 1e-6 && $x <= [lindex $span 1] + 1e-6} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Macros whose edge lies within the core margin of a die edge: no pin may stand beside them.
+proc flush_spans {edge} {
+  global margin die_width die_height
+  set spans {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] left bottom right top
+    switch $edge {
+      west { if {$left <= 2.0 * $margin} { lappend spans [list [expr {$bottom - $margin}] [expr {$top + $margin}]] } }
+      east { if {$right >= $die_width - 2.0 * $margin} { lappend spans [list [expr {$bottom - $margin}] [expr {$top + $margin}]] } }
+      north { if {$top >= $die_height - 2.0 * $margin} { lappend spans [list [expr {$left - $margin}] [expr {$right + $margin}]] } }
+    }
+  }
+  return $spans
+}
+
+set placed_pins {}
+set plan [open $plan_path]
+set header 1
+while {[gets $plan line] >= 0} {
+  if {[string trim $line] eq "" || [string match "#*" $line]} continue
+  if {$header} {
+    if {$line ne "edge,layer,first_um,pitch_um,slots"} {
+      error "$plan_path: header '$line'"
+    }
+    set header 0
+    continue
+  }
+  lassign [split $line ,] edge layer_name first pitch slots
+  if {$edge ni {west east north}} {
+    error "$plan_path: edge '$edge' in '$line'"
+  }
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "$plan_path: layer '$layer_name' in '$line'"
+  }
+  set pin_width [microns [$layer getWidth]]
+  set pin_depth [expr {2.0 * ceil([$layer getArea] / double($dbu * $dbu) / $pin_width / 2.0 * $dbu) / $dbu}]
+  # The layer's tracks across the edge: y tracks of M4 for west and east, x tracks of M5 for north.
+  set grid [$block findTrackGrid $layer]
+  set tracks [expr {$edge eq "north" ? [$grid getGridX] : [$grid getGridY]}]
+  set track_origin [microns [lindex $tracks 0]]
+  set track_pitch [microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+  set spans [flush_spans $edge]
+  set along $first
+  foreach name [expand_slots [split $slots " "]] {
+    while {$edge eq "north" && [over_strap $along]} {
+      set along [expr {$along + $pitch}]
+    }
+    set track [expr {($along - $track_origin) / $track_pitch}]
+    if {abs($track - round($track)) > 1e-6} {
+      error "$name at $along um is off the $layer_name tracks"
+    }
+    foreach span $spans {
+      if {$along > [lindex $span 0] && $along < [lindex $span 1]} {
+        error "$name at $along um stands beside a macro at the $edge edge"
+      }
+    }
+    if {$name ne "-"} {
+      if {[$block findBTerm $name] eq "NULL"} {
+        error "$plan_path names $name, which is no port"
+      }
+      if {[dict exists $placed_pins $name]} {
+        error "$plan_path names $name twice"
+      }
+      switch $edge {
+        west { set location [list [expr {$pin_depth / 2.0}] $along]; set size [list $pin_depth $pin_width] }
+        east { set location [list [expr {$die_width - $pin_depth / 2.0}] $along]; set size [list $pin_depth $pin_width] }
+        north { set location [list $along [expr {$die_height - $pin_depth / 2.0}]]; set size [list $pin_width $pin_depth] }
+      }
+      lassign $location x y
+      if {$x > [lindex $guard_box 0] && $y < [lindex $guard_box 3]} {
+        error "$name at ($x, $y) lies in the keep-out"
+      }
+      place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
+      dict set placed_pins $name [list $edge $along]
+    }
+    set along [expr {$along + $pitch}]
+  }
+}
+close $plan
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {![dict exists $placed_pins [$bterm getName]]} {
+    error "$plan_path leaves out port [$bterm getName]"
+  }
+}
+set outline [open $report_dir/outline.rpt a]
+puts $outline [format "keep-out square x %.2f to %.2f um, y %.2f to %.2f um; with its %.2f um guard band it blocks %.1f um2 of the core" [lindex $keepout_box 0] [lindex $keepout_box 2] [lindex $keepout_box 1] [lindex $keepout_box 3] $keepout_guard $blocked_core]
+puts $outline "[dict size $placed_pins] signal pins placed from $plan_path"
+close $outline
+
 check_supplies 1
 
 save_stage 2_floorplan
