@@ -14,7 +14,7 @@ include tools/mutant_proofs.mk
 include eco/eco.mk
 include flow/eco.mk
 
-.PHONY: ci doc-picture dist-sweep synth floorplan place cts route final clock-report clock-report-bad flow-ci equivalence floorplan-check floorplan-check-place floorplan-check-bad modes picture FORCE
+.PHONY: ci doc-picture dist-sweep synth floorplan place cts route final clock-report clock-report-bad flow-ci equivalence floorplan-check floorplan-check-place floorplan-check-bad keepout-check keepout-check-bad modes picture FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -173,7 +173,7 @@ $(FLOW_BUILD)/hash/equivalence: $(EQUIV_DB) $(SYNTH_NETLIST) FORCE
 
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK := python3 scripts/floorplan_check.py \
-  --lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  --lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef --lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
   --lef $(LEF_DIR)/fakeram_256x64.lef --lef $(LEF_DIR)/fakeregfile_64x64.lef --lef $(LEF_DIR)/fakeregfile_128x64.lef \
   --settings flow/common.tcl --settings flow/power_grid.tcl --settings flow/detail_place.tcl
 
@@ -193,6 +193,25 @@ floorplan-check-bad: $(FLOW_BUILD)/5_stitch.odb
 	  fi; \
 	  grep FAIL: $(FLOW_BUILD)/bad/$$kind.log; \
 	done
+
+# KEEP-OUT ON THE ROUTED LAYOUT
+# The routed DEF of each revision, read with the LEFs, must leave the monitor's square at the die's
+# south-east corner empty on M1 to M7 and the cuts between them. The reader needs the Python with
+# the layout viewer's module.
+KEEPOUT_CHECK = $(PYTHON_EXE) $(subst python3 ,,$(FLOORPLAN_CHECK)) --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef
+
+keepout-check: $(FINAL_DIR)/$(TOP).gds
+	$(KEEPOUT_CHECK) --routed $(FINAL_DIR)/$(TOP).def
+
+# The check must fail on a copy of the routed DEF with an M4 wire across the square.
+keepout-check-bad: $(FINAL_DIR)/$(TOP).gds
+	mkdir -p $(FLOW_BUILD)/bad
+	python3 scripts/floorplan_check.py --make-bad keepout_wire $(FINAL_DIR)/$(TOP).def $(FLOW_BUILD)/bad/keepout_wire.def
+	if $(KEEPOUT_CHECK) --routed $(FLOW_BUILD)/bad/keepout_wire.def > $(FLOW_BUILD)/bad/keepout_wire.log; then \
+	  echo "keep-out check passed the routed DEF with a wire across the square"; exit 1; \
+	fi
+	grep "FAIL:" $(FLOW_BUILD)/bad/keepout_wire.log
+	grep -q "M4 shape .* in the keep-out" $(FLOW_BUILD)/bad/keepout_wire.log
 
 # CI
 flow-ci: $(FLOW_BUILD)/5_stitch.odb modes equivalence floorplan-check floorplan-check-bad
@@ -355,8 +374,8 @@ checks-final: $(FINAL_DIR)/$(TOP).gds
 # exists. Both sign-offs and the ECO's cell
 # count then run even if one of them fails.
 signoff:
-	$(MAKE) final clock-report checks-final supply-feed-check
-	$(MAKE) $(ECO_FINAL)/$(TOP).gds eco-checks eco-cases eco-frozen-check
+	$(MAKE) final clock-report checks-final supply-feed-check keepout-check keepout-check-bad
+	$(MAKE) $(ECO_FINAL)/$(TOP).gds eco-checks eco-cases eco-frozen-check eco-keepout-check
 	$(MAKE) handoff
 	status=0; \
 	signoff run signoff/onega_cs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

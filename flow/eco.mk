@@ -54,7 +54,7 @@ $(ECO_FLOW)/9_eco.odb: $(ECO_PATCH) $(LAYOUT_COMMON) flow/corners.tcl flow/eco.t
 ECO_FINAL := $(ECO_FLOW)/final
 ECO_CHANGES := $(ECO_FLOW)/reports/9_eco.changes.rpt
 
-.PHONY: eco-final eco-changes eco-changes-bad eco-checks
+.PHONY: eco-final eco-changes eco-changes-bad eco-checks eco-keepout-check
 
 eco-final: $(ECO_FINAL)/$(TOP).gds eco-changes
 
@@ -95,6 +95,10 @@ eco-changes-bad: eco-changes
 eco-checks: $(ECO_FINAL)/$(TOP).gds
 	$(MAKE) checks NETLIST=$(ECO_FINAL)/$(TOP).v DEF=$(ECO_FINAL)/$(TOP).def CHAIN_REPORT=$(ECO_FLOW)/reports/scan_chains.rpt \
 	  RTL_FILES="$(ECO_RTL_FILES)" XCHECK_NETLIST=$(ECO_SYNTH_NETLIST) CHECK_DIR=build/checks/eco
+
+# The keep-out square on the ECO's routed DEF, as on the base's.
+eco-keepout-check: $(ECO_FINAL)/$(TOP).gds
+	$(KEEPOUT_CHECK) --routed $(ECO_FINAL)/$(TOP).def
 
 # FROZEN EXCEPTIONS
 # The [frozen] except list of the ECO's sign-off configuration is the pointer flops and the cells

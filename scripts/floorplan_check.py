@@ -64,6 +64,8 @@ class Layout:
         self.pins = {}
         self.nets = {}
         self.blockages = []
+        self.obstructions = {}
+        self.pin_shapes = {}
         self.layers = set()
         self.supply_layers = set()
         self.read(path)
@@ -101,6 +103,14 @@ class Layout:
             placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
             if placed:
                 self.pins[name] = (int(placed.group(1)) / self.unit, int(placed.group(2)) / self.unit)
+                shapes = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+                orientation = re.search(r"\+ (?:PLACED|FIXED|COVER) \( -?\d+ -?\d+ \) (\S+)", statement).group(1)
+                if orientation != "N":
+                    raise SystemExit("pin %s has orientation %s, which this check does not turn" % (name, orientation))
+                x, y = self.pins[name]
+                self.pin_shapes[name] = [(layer, (x + int(x1) / self.unit, y + int(y1) / self.unit,
+                                                  x + int(x2) / self.unit, y + int(y2) / self.unit))
+                                         for layer, x1, y1, x2, y2 in shapes]
         for statement in self.section(text, "NETS"):
             name = statement.split()[1]
             self.nets[name] = [tuple(pair) for pair in re.findall(r"\( (\S+) (\S+) \)", statement)
@@ -114,6 +124,10 @@ class Layout:
             match = re.search(r"PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
             if match and "+ SOFT" not in statement and "+ PARTIAL" not in statement:
                 self.blockages.append([int(value) / self.unit for value in match.groups()])
+            match = re.match(r"- LAYER (\S+) .*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+            if match:
+                self.obstructions.setdefault(match.group(1), []).append(
+                    [int(value) / self.unit for value in match.groups()[1:]])
 
     @staticmethod
     def section(text, name):
@@ -164,20 +178,45 @@ def check_outline(check, layout, library):
     return utilization
 
 
+def keepout_square(layout):
+    """The monitor's square at the die's south-east corner."""
+    left, bottom, right, top = layout.die
+    return (right - KEEPOUT, bottom, right, bottom + KEEPOUT)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-3 and a[2] > b[0] + 1e-3 and a[1] < b[3] - 1e-3 and a[3] > b[1] + 1e-3
+
+
+def covers(outer, inner):
+    return (outer[0] <= inner[0] + 1e-3 and outer[1] <= inner[1] + 1e-3
+            and outer[2] >= inner[2] - 1e-3 and outer[3] >= inner[3] - 1e-3)
+
+
 def check_keepout(check, layout, library):
+    box = keepout_square(layout)
     left, bottom, right, top = layout.core
-    box = (right - KEEPOUT, bottom, right, bottom + KEEPOUT)
-    covered = any(b[0] <= box[0] + 1e-3 and b[1] <= box[1] + 1e-3 and b[2] >= box[2] - 1e-3 and b[3] >= box[3] - 1e-3
-                  for b in layout.blockages)
-    check.expect(covered, "no hard placement blockage covers the %.0f um keep-out" % KEEPOUT)
+    in_core = (max(box[0], left), max(box[1], bottom), min(box[2], right), min(box[3], top))
+    check.expect(any(covers(b, in_core) for b in layout.blockages),
+                 "no hard placement blockage covers the keep-out square's part of the core")
+    for layer in ["M%d" % number for number in range(1, TOP_LAYER + 1)]:
+        check.expect(any(covers(b, box) for b in layout.obstructions.get(layer, [])),
+                     "no routing obstruction on %s covers the keep-out square" % layer)
     for name, (master, x, y, orientation) in layout.components.items():
-        if x is None or master not in library.size:
+        if x is None:
+            continue
+        if master not in library.size:
+            check.failures.append("no LEF size for %s (%s), so its place against the keep-out is unknown" % (name, master))
             continue
         width, height = library.size[master]
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
-        if x < box[2] - 1e-3 and x + width > box[0] + 1e-3 and y < box[3] - 1e-3 and y + height > box[1] + 1e-3:
+        if overlaps((x, y, x + width, y + height), box):
             check.failures.append("%s (%s) lies in the keep-out" % (name, master))
+    for name, shapes in layout.pin_shapes.items():
+        for layer, shape in shapes:
+            if overlaps(shape, box):
+                check.failures.append("pin %s has a %s shape in the keep-out" % (name, layer))
 
 
 def check_macros(check, layout, library):
@@ -358,6 +397,48 @@ def check_chains(check, layout, library):
         check.expect(max(lengths) - min(lengths) <= CHAIN_SPREAD, "chains range from %d to %d flops" % (min(lengths), max(lengths)))
 
 
+def check_routed_keepout(check, path, lefs):
+    """Every wire, via and pin of the routed DEF, and every cell shape, read with the LEFs by
+    KLayout, must stay out of the keep-out square on M1 to M7 and the cuts between them."""
+    try:
+        import klayout.db as kdb
+    except ImportError:
+        check.failures.append("the routed check needs the klayout Python module; run it with $PYTHON_EXE")
+        return
+    config = kdb.LEFDEFReaderConfiguration()
+    config.lef_files = lefs
+    config.read_lef_with_def = False
+    options = kdb.LoadLayoutOptions()
+    options.lefdef_config = config
+    layout = kdb.Layout()
+    layout.read(path, options)
+    top = layout.top_cell()
+    units = Layout(path)
+    box = keepout_square(units)
+    scale = round(1.0 / layout.dbu)
+    # The square shrunk by one database unit: a shape that only touches its edge is outside.
+    probe = kdb.Box(round(box[0] * scale) + 1, round(box[1] * scale) + 1, round(box[2] * scale) - 1, round(box[3] * scale) - 1)
+    wanted = re.compile(r"^(M[1-%d]|V[1-%d])(\.(PIN|OBS|VIA|FILL))?$" % (TOP_LAYER, TOP_LAYER - 1))
+    layers = 0
+    for index in layout.layer_indexes():
+        name = layout.get_info(index).name
+        if not wanted.match(name):
+            continue
+        layers += 1
+        found = 0
+        iterator = top.begin_shapes_rec_overlapping(index, probe)
+        while not iterator.at_end():
+            shape = iterator.shape().bbox().transformed(iterator.trans())
+            if found < 5:
+                check.failures.append("%s shape %s um in the keep-out (%s)" % (name, shape.to_dtype(layout.dbu), iterator.cell().name))
+            found += 1
+            iterator.next()
+        if found > 5:
+            check.failures.append("%s: %d more shapes in the keep-out" % (name, found - 5))
+    check.expect(layers >= TOP_LAYER, "the routed DEF gave %d metal and cut layers, expected at least %d" % (layers, TOP_LAYER))
+    check.notes.append("routed keep-out: %d metal and cut layers read from %s" % (layers, path))
+
+
 def make_bad(kind, source, target):
     text = open(source).read()
     if kind == "macro_r180":
@@ -365,6 +446,16 @@ def make_bad(kind, source, target):
     elif kind == "pin_side":
         text, count = re.subn(r"(- cand_tvalid .*?\+ PLACED \( )(-?\d+) (-?\d+)( \))",
                               lambda match: "%s%s %s%s" % (match.group(1), 60000, 42, match.group(4)), text, count=1, flags=re.S)
+    elif kind == "keepout_wire":
+        # An M4 wire of the first routed net runs west to east across the keep-out square.
+        die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+        unit = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        y = die[1] + int(7.5 * unit) // 48 * 48 + 12
+        start = text.index("\nNETS ")
+        nets, count = re.subn(r"(\+ ROUTED M\d+ [^;]*?)(\s*;)",
+                              lambda match: "%s\n      NEW M4 ( %d %d ) ( %d * )%s" % (match.group(1), die[2] - int(20 * unit), y, die[2] - int(1 * unit), match.group(2)),
+                              text[start:], count=1)
+        text = text[:start] + nets
     else:
         raise SystemExit("unknown kind %s" % kind)
     if count != 1:
@@ -378,6 +469,8 @@ def main():
     parser.add_argument("--placed", help="DEF of the stitched or placed design")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--settings", action="append", default=[], help="flow scripts that set routing and grid layers")
+    parser.add_argument("--routed", help="routed DEF, read with --tech-lef and --lef for the keep-out")
+    parser.add_argument("--tech-lef", help="technology LEF, for --routed")
     parser.add_argument("--make-bad", nargs=3, metavar=("KIND", "SOURCE", "TARGET"))
     arguments = parser.parse_args()
 
@@ -402,7 +495,15 @@ def main():
         check_pins(check, layout)
         check_layers(check, layout, arguments.settings)
         check_chains(check, layout, library)
-    if not (arguments.floorplan or arguments.placed):
+    if arguments.routed:
+        layout = Layout(arguments.routed)
+        check_macros(check, layout, library)
+        check_keepout(check, layout, library)
+        check_pins(check, layout)
+        check_layers(check, layout, arguments.settings)
+        if check.expect(arguments.tech_lef is not None, "--routed needs --tech-lef"):
+            check_routed_keepout(check, arguments.routed, [arguments.tech_lef] + arguments.lef)
+    if not (arguments.floorplan or arguments.placed or arguments.routed):
         check.failures.append("no DEF given")
 
     for note in check.notes:
