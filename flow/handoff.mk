@@ -5,7 +5,7 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SCRIPTS := flow/common.tcl flow/corners.tcl flow/handoff_common.tcl flow/handoff_views.tcl \
-  flow/handoff_timing.tcl flow/handoff_sdc.tcl flow/pin_order.py flow/check_views.py
+  flow/handoff_timing.tcl flow/handoff_sdc.tcl flow/pin_order.py flow/pins.csv flow/check_views.py
 
 # The ECO stage saves its database beside final/ as 9_eco.odb; one in final/ is taken first.
 ECO_DATABASE ?= $(firstword $(wildcard build/eco/flow/final/$(TOP).odb build/eco/flow/9_eco.odb))
@@ -43,7 +43,7 @@ $(HANDOFF_DIR)/$(1)/hash: $(2) $(dir $(3))$(TOP).gds FORCE
 $(HANDOFF_DIR)/$(1)/views.done: $(HANDOFF_DIR)/$(1)/hash $(HANDOFF_SDC_MODEL)
 	rm -f $$@ && mkdir -p $(HANDOFF_DIR)/$(1)/logs
 	cp $(dir $(3))$(TOP).gds $(3) $(HANDOFF_DIR)/$(1)/
-	python3 flow/pin_order.py --def $(dir $(3))$(TOP).def --out $(HANDOFF_DIR)/$(1)/$(TOP).pins.csv
+	python3 flow/pin_order.py --def $(dir $(3))$(TOP).def --plan flow/pins.csv --out $(HANDOFF_DIR)/$(1)/$(TOP).pins.csv
 	$$(call handoff_session,$(1),$(2),views,,flow/handoff_views.tcl)
 	ln -f $(HANDOFF_DIR)/$(1)/$(TOP)_ss.spef $(HANDOFF_DIR)/$(1)/$(TOP)_tt.spef
 	ln -f $(HANDOFF_DIR)/$(1)/$(TOP)_ss.spef $(HANDOFF_DIR)/$(1)/$(TOP)_ff.spef
@@ -67,7 +67,8 @@ views: handoff
 	  $(foreach corner,ss tt ff,$(HANDOFF_DIR)/$(revision)/$(TOP)_$(corner).lib) views/$(revision)/ &&) true
 
 # BAD INPUTS
-# The pin order must fail on a DEF whose clk pin has left the west edge, and the view check on a
+# The pin order must fail on a DEF whose clk pin has left the west edge and on one with two bus bits
+# swapped against the written order, and the view check on a
 # fast view that has the slow corner's clock to output.
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
 
@@ -79,6 +80,13 @@ handoff-bad: $(HANDOFF_DIR)/base/views.done
 	  echo "FAIL: the pin order passed a clk pin off the die edge"; exit 1; \
 	fi
 	grep "^FAIL: pin clk touches 0 die edges" $(HANDOFF_BAD)/pins.log
+	awk '/^PINS/ { pins = 1 } pins && /^    - cand_tdata\[16\] / { found = 1 } found && /FIXED|PLACED/ { sub(/ 111708 \)/, " 111900 )"); found = 0 } \
+	  pins && /^    - cand_tdata\[17\] / { other = 1 } other && /FIXED|PLACED/ { sub(/ 111900 \)/, " 111708 )"); other = 0 } { print }' \
+	  $(FINAL_DIR)/$(TOP).def > $(HANDOFF_BAD)/swapped_bits.def
+	if python3 flow/pin_order.py --def $(HANDOFF_BAD)/swapped_bits.def --plan flow/pins.csv --out $(HANDOFF_BAD)/swapped.csv > $(HANDOFF_BAD)/swapped.log; then \
+	  echo "FAIL: the pin order passed cand_tdata[16] and [17] swapped"; exit 1; \
+	fi
+	grep "^FAIL: west edge: .* cand_tdata\[17\] placed, cand_tdata\[16\] planned" $(HANDOFF_BAD)/swapped.log
 	cp -l $(HANDOFF_DIR)/base/$(TOP).* $(HANDOFF_DIR)/base/$(TOP)_* $(HANDOFF_BAD)/views/
 	rm $(HANDOFF_BAD)/views/$(TOP)_ff.lib
 	sed 's/library ($(TOP)_ss)/library ($(TOP)_ff)/' $(HANDOFF_DIR)/base/$(TOP)_ss.lib > $(HANDOFF_BAD)/views/$(TOP)_ff.lib

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Pin order of the block from the PINS section of its DEF, one row a pin shape."""
+"""Pin order of the block from the PINS section of its DEF, one row a pin shape.
+
+With --plan, the order along each edge must be the written pin order of the floorplan
+(flow/pins.csv): the same names in the same order and on the planned layer, or the script fails."""
 import argparse
 import re
 import sys
 
-HEADER = "# make handoff: flow/pin_order.py from the routed DEF"
+HEADER = "# make handoff: flow/pin_order.py from the routed DEF, checked against flow/pins.csv"
 COLUMNS = "pin,direction,use,edge,order,layer,x_um,y_um,width_um,height_um"
 EDGES = ("west", "north", "east", "south", "face")
 
@@ -107,13 +110,78 @@ def rows(scale, die, pins):
     return "\n".join(lines) + "\n"
 
 
+def expand(word):
+    bus = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", word)
+    if not bus:
+        return [word]
+    name, first, last = bus.group(1), int(bus.group(2)), int(bus.group(3))
+    step = 1 if last >= first else -1
+    return [f"{name}[{bit}]" for bit in range(first, last + step, step)]
+
+
+def read_plan(path):
+    """Names in order along each edge, and the layer of each, from the written pin order."""
+    plan = {}
+    layers = {}
+    header = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            if header is None:
+                header = line
+                if header != "edge,layer,first_um,pitch_um,slots":
+                    fail(f"{path}:{number}: unexpected header {header}")
+                continue
+            fields = line.split(",")
+            if len(fields) != 5 or fields[0] not in EDGES[:4]:
+                fail(f"{path}:{number}: cannot read '{line}'")
+            edge, layer, first, _, slots = fields
+            names = [name for word in slots.split() if word != "-" for name in expand(word)]
+            plan.setdefault(edge, []).append((float(first), names))
+            for name in names:
+                if name in layers:
+                    fail(f"{path}:{number}: {name} is planned twice")
+                layers[name] = layer
+    if header is None:
+        fail(f"{path} holds no pin order")
+    order = {edge: [name for _, names in sorted(groups) for name in names] for edge, groups in plan.items()}
+    return order, layers
+
+
+def check_plan(text, path):
+    order, layers = read_plan(path)
+    rows = [line.split(",") for line in text.splitlines()[2:]]
+    faults = []
+    for edge in EDGES[:4]:
+        placed = [row[0] for row in rows if row[3] == edge]
+        planned = order.get(edge, [])
+        if placed != planned:
+            index = next((i for i, (a, b) in enumerate(zip(placed, planned)) if a != b), min(len(placed), len(planned)))
+            faults.append(f"{edge} edge: {len(placed)} pins against {len(planned)} planned; first difference at "
+                          f"position {index + 1}: {placed[index] if index < len(placed) else 'none'} placed, "
+                          f"{planned[index] if index < len(planned) else 'none'} planned")
+    for row in rows:
+        if row[3] != "face" and row[0] in layers and row[5] != layers[row[0]]:
+            faults.append(f"pin {row[0]} is on {row[5]}, planned on {layers[row[0]]}")
+    for fault in faults[:20]:
+        print(f"FAIL: {fault}")
+    if faults:
+        sys.exit(1)
+    print(f"pin order: the same as {path} on every edge")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--plan", help="the written pin order (flow/pins.csv) that the DEF must follow")
     args = parser.parse_args()
     scale, die, pins = read_pins(args.def_file)
     text = rows(scale, die, pins)
+    if args.plan:
+        check_plan(text, args.plan)
     with open(args.out, "w") as handle:
         handle.write(text)
     counts = {edge: sum(1 for line in text.splitlines()[2:] if line.split(",")[3] == edge) for edge in EDGES}
