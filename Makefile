@@ -127,6 +127,7 @@ $(FLOW_BUILD)/hash/route: $(FLOW_BUILD)/7_cts.odb FORCE
 $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/hash/route
 	$(call run_stage,INPUT_DB=$(FLOW_BUILD)/7_cts.odb,flow/route.tcl)
 	cat $(FLOW_BUILD)/reports/8_route.timing.rpt
+	grep "^WARNING" $(LOG_DIR)/route.log || true
 
 # FINAL LAYOUT AND GDS
 # The routed DEF and netlist are the final ones. KLayout streams the DEF with the cells' GDS; the

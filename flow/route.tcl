@@ -22,6 +22,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# Hold repair does not keep to the slew limit: one BUFx2 that it put on the net to 17 write-mask
+# pins of a particle memory gave 0.53 ns at SS against the 0.32 ns limit. The design rules are
+# repaired once more after it.
+repair_design
 
 # AO332x1 has eight inputs in a cell of five sites, and where two of them stood side by side with
 # other dense cells the router was left without tracks to reach their pins. A free site on each
@@ -184,3 +188,11 @@ report_checks -path_delay min -group_path_count 20 -unique_paths_to_endpoint -so
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/8_route.electrical.rpt
 report_design_area > $report_dir/8_route.area.rpt
 report_wire_length -summary > $report_dir/8_route.wire.rpt
+
+# A slew, load or fanout violation on the extracted routes is printed, as the routing violations are.
+set channel [open $report_dir/8_route.electrical.rpt]
+set electrical [regexp -all {VIOLATED} [read $channel]]
+close $channel
+if {$electrical} {
+  puts "WARNING: $electrical electrical violations on the extracted routes (see $report_dir/8_route.electrical.rpt)"
+}
