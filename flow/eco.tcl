@@ -462,7 +462,9 @@ foreach inst $locked {
   $inst setPlacementStatus LOCKED
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+# The touched nets read about 10 ps slower once detailed routing has drawn them (a patch path at
+# +2.2 ps on global routes ended at -8.2 ps extracted), so setup is repaired to a margin of 20 ps.
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 0
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0

@@ -16,12 +16,10 @@ gds = "build/eco/flow/final/onega_cs.gds"
 [frozen]
 start = "build/flow/8_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_update.u_issue.priority_pointer*", "_122418_", "_159046_", "_170426_", "_170446_",
-  "_170447_", "_170448_", "_170449_", "_170450_", "_170451_", "_170452_", "_170453_", "_170454_",
-  "_170455_", "_170459_", "_170460_", "_170461_", "_170462_", "_170463_", "_170464_", "_170465_",
-  "_170466_", "_170467_", "_170468_", "_170469_", "_170470_", "_170471_", "_170472_", "_170473_",
-  "_170475_", "hold7804", "hold7805", "hold7806", "hold8061", "hold8062", "hold8282",
-  "rebuffer420", "rebuffer6878", "rebuffer6879"]
+except = ["u_update.u_issue.priority_pointer*", "_122349_", "_123087_", "_123107_", "_123119_",
+  "_159046_", "_170425_", "_170446_", "_170447_", "_170448_", "_170449_", "_170450_", "_170451_",
+  "_170452_", "_170453_", "_170454_", "_170455_", "_170459_", "_170460_", "_170461_", "_170463_",
+  "_170464_", "rebuffer454"]
 reason = "the pointer flops are new and join a leaf net of the lane clock tree; the others are the cells of the old grant and decode queue logic that the patch left without loads and removed, as make eco-frozen writes them from the change report"
 
 [[goal]]
