@@ -377,7 +377,7 @@ checks-final: $(FINAL_DIR)/$(TOP).gds
 signoff:
 	$(MAKE) final clock-report checks-final supply-feed-check keepout-check keepout-check-bad
 	$(MAKE) $(ECO_FINAL)/$(TOP).gds eco-checks eco-cases eco-frozen-check eco-keepout-check
-	$(MAKE) handoff
+	$(MAKE) handoff handoff-bad
 	status=0; \
 	signoff run signoff/onega_cs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/onega_cs_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -6,6 +6,8 @@ import re
 import sys
 
 CORNERS = ("ss", "tt", "ff")
+# The monitor's square at the die's south-east corner, which the abstract must leave open.
+KEEPOUT = 15.0
 MODES = ("func", "shift")
 
 
@@ -63,6 +65,24 @@ def main():
         failures.append("the abstract has no SIZE")
     if lef_pins != csv_pins:
         failures.append(f"abstract and pin order differ in {sorted(lef_pins ^ csv_pins)[:5]}")
+    # Keep-out: no PIN or OBS rectangle of the abstract on any layer may reach into the square.
+    if size:
+        width = float(size.group(1))
+        square = (width - KEEPOUT, 0.0, width, KEEPOUT)
+        layer = None
+        inside = []
+        for line in lef.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                x1, y1, x2, y2 = (float(value) for value in words[1:5])
+                if x1 < square[2] - 1e-3 and x2 > square[0] + 1e-3 and y1 < square[3] - 1e-3 and y2 > square[1] + 1e-3:
+                    inside.append(f"{layer} ({x1}, {y1}) ({x2}, {y2})")
+            elif words[:1] in (["POLYGON"], ["PATH"]):
+                failures.append(f"the abstract has a {words[0]} shape, which this check does not read")
+        if inside:
+            failures.append(f"the abstract has {len(inside)} shapes in the keep-out, first {inside[0]}")
     for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         block = re.search(rf"^  PIN {net}\n(.*?)^  END {net}", lef, re.S | re.M)
         if not block or f"USE {use} ;" not in block.group(1) or "LAYER M7 ;" not in block.group(1):

@@ -69,12 +69,12 @@ views: handoff
 # BAD INPUTS
 # The pin order must fail on a DEF whose clk pin has left the west edge and on one with two bus bits
 # swapped against the written order, and the view check on a
-# fast view that has the slow corner's clock to output.
+# fast view that has the slow corner's clock to output and on an abstract with a shape in the keep-out.
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
 
 handoff-bad: $(HANDOFF_DIR)/base/views.done
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views
-	awk '/^PINS/ { pins = 1 } pins && /^    - clk / { found = 1 } found && /PLACED/ { sub(/\( 42 /, "( 1042 "); found = 0 } { print }' \
+	awk '/^PINS/ { pins = 1 } pins && /^    - clk / { found = 1 } found && /PLACED|FIXED/ { sub(/\( 42 /, "( 1042 "); found = 0 } { print }' \
 	  $(FINAL_DIR)/$(TOP).def > $(HANDOFF_BAD)/moved_clk.def
 	if python3 flow/pin_order.py --def $(HANDOFF_BAD)/moved_clk.def --out $(HANDOFF_BAD)/pins.csv > $(HANDOFF_BAD)/pins.log; then \
 	  echo "FAIL: the pin order passed a clk pin off the die edge"; exit 1; \
@@ -94,4 +94,12 @@ handoff-bad: $(HANDOFF_DIR)/base/views.done
 	  echo "FAIL: the view check passed a fast view with the slow clock to output"; exit 1; \
 	fi
 	grep "^FAIL: clock to output at ff" $(HANDOFF_BAD)/views.log
+	rm -rf $(HANDOFF_BAD)/keepout && mkdir -p $(HANDOFF_BAD)/keepout
+	cp -l $(HANDOFF_DIR)/base/$(TOP).* $(HANDOFF_DIR)/base/$(TOP)_* $(HANDOFF_BAD)/keepout/
+	rm $(HANDOFF_BAD)/keepout/$(TOP).lef
+	awk '{ print } /^  OBS/ { print "    LAYER M4 ;"; print "      RECT 230.000 7.488 251.100 7.512 ;" }' $(HANDOFF_DIR)/base/$(TOP).lef > $(HANDOFF_BAD)/keepout/$(TOP).lef
+	if python3 flow/check_views.py --top $(TOP) $(HANDOFF_BAD)/keepout > $(HANDOFF_BAD)/keepout.log; then \
+	  echo "FAIL: the view check passed an abstract with an M4 shape across the keep-out"; exit 1; \
+	fi
+	grep "^FAIL: the abstract has 1 shapes in the keep-out" $(HANDOFF_BAD)/keepout.log
 
