@@ -7,8 +7,8 @@ over the whole block, and it draws nothing above M7, so the chip routes over it
 on M8 and M9. The block comes in two revisions with the same outline, pins and
 views, and the chip instantiates one of them.
 
-The figures below are from the base revision built from commit ``2039431``
-(``route-p3c``) and from its hand-off run ``handoff-1`` unless a row names
+The figures below are from the base revision of release 1.1, built from commit
+``d8bdf8e`` (``route-r11``), and from its hand-off run ``handoff-r11`` unless a row names
 another run.
 
 Outline
@@ -24,67 +24,72 @@ Outline
    * - core
      - 246.78 × 163.08 µm, 2.16 µm inside every die edge
    * - keep-out
-     - 15 × 15 µm at the south-east corner of the core, x 233.94 to 248.94 µm,
-       y 2.16 to 17.16 µm
+     - 15 × 15 µm at the south-east corner of the die, x 236.1 to 251.1 µm,
+       y 0 to 15 µm, empty on M1 to M7
    * - utilization
-     - 53.1% of the core less the keep-out (``place-p3``)
+     - 53.1% of the core less the keep-out (``route-r11``)
    * - cell name
      - ``onega_cs`` in both revisions
 
-The keep-out is kept for the chip's process and voltage monitor. The
-floorplan cuts the rows short there and puts a placement blockage over it, so
-it holds no cell, tap or rail. It is not a routing blockage:
+The keep-out is kept for the chip's process and voltage monitor. It lies on
+the die's corner, so the chip reaches the monitor across the block's south and
+east edges on any layer. The block holds no cell, tap, rail, strap, via, pin or
+wire in it on M1 to M7 (:doc:`spec`, Keep-out):
 
-- M1 to M3 are empty.
-- The block's M5, M6 and M7 supply straps run across it.
-- In the base revision one signal wire enters its north-west corner, on M4 at
-  y = 14.46 µm from x = 233.94 to 237.16 µm and on M5 up to its north edge.
+- The floorplan puts a routing obstruction on each of M1 to M7 and a placement
+  blockage over the square and a guard band of 0.09 µm along its west and north
+  sides (x 236.01 to 251.1 µm, y 0 to 15.09 µm), and cuts the rows there.
+- The nearest shapes of the block are the M1 and M2 rails ending at
+  x = 235.98 µm and running along y = 15.12 µm, and the M7 supply straps at
+  x = 241.76 µm (``VSS``) and 242.46 µm (``VDD``), which start at
+  y = 15.16 µm. Every one of them stands at least
+  0.09 µm from the square, more than the largest spacing rule of M1 to M7
+  (0.072 µm), so the chip may draw up to the square's edge.
+- ``make keepout-check`` holds the routed DEF of each revision to it.
 
-The abstract keeps shapes as drawn within 20 µm of the die edge, so the
-keep-out is open in it on M1 to M3 and shows the M4 to M7 shapes that are
-really there. The monitor must therefore be wired on M1 to M3 inside the
-keep-out. Clearing M4 as well would need a routing blockage in the block's
-floorplan, which it does not have.
+The abstract keeps shapes as drawn within 20 µm of the die edge, which takes in
+the whole square, and leaves out the floorplan's obstructions over it, so the
+square is open in ``views/base/onega_cs.lef`` and ``views/eco/onega_cs.lef`` on
+every layer.
 
 Pins
 ----
 
-Every signal pin is a rectangle that touches its die edge. The placer chose
-the positions, so bus bits are not in index order along an edge
-(``cand_tdata[16]`` lies 14.4 µm south of ``cand_tdata[0]``). The chip must take
-the positions from ``views/onega_cs.pins.csv``, which lists every pin shape with
-its edge, its order along the edge, layer, centre and size. West and east pins
-are counted from the south, north pins and the supply straps from the west.
+Every signal pin is a rectangle that touches its die edge, on a track of its
+layer, every fourth track (0.192 µm) along the edge. The order is the block's
+written pin order, ``flow/pins.csv``, placed as it stands by the floorplan
+(:doc:`spec`, Pins): each interface is one contiguous group in bit order, and
+reserved bits keep their places. ``views/onega_cs.pins.csv`` lists every pin
+shape with its edge, its order along the edge, layer, centre and size; the
+hand-off fails if its order differs from ``flow/pins.csv``, and sign-off holds
+each revision's build to the committed file. West and east pins are counted
+from the south, north pins and the supply straps from the west.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - layer, shape
-     - pins
-     - span
-     - ports
-   * - west
-     - M4, 0.084 × 0.024 µm
-     - 113
-     - y 4.236 to 121.068 µm
-     - ``clk``, ``rst_n``, ``cand_*``, ``rho_*``, ``scan_en``, ``scan_mode``,
-       ``scan_in``
-   * - north
-     - M5, 0.024 × 0.084 µm
-     - 77
-     - x 52.044 to 246.924 µm
-     - ``reg_*``
-   * - east
-     - M4, 0.084 × 0.024 µm
-     - 75
-     - y 79.980 to 154.380 µm
-     - ``out_*``, ``scan_out``
+   * - edge, layer, pin shape
+     - order, with the centre of the first and last pin of each group
+   * - west, M4, 0.084 × 0.024 µm, 113 pins
+     - ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``, ``scan_mode``
+       (y 80.652 to 82.380 µm); ``rst_n`` (83.340), an empty slot, ``clk``
+       (83.724); ``rho_valid``, ``rho_ready``, ``rho_data[0]`` to
+       ``rho_data[31]`` (84.684 to 91.020); ``cand_tvalid``, ``cand_tready``,
+       ``cand_tlast``, ``cand_tdata[0]`` to ``cand_tdata[63]`` (108.060 to
+       120.732)
+   * - north, M5, 0.024 × 0.084 µm, 77 pins
+     - ``reg_wdata[0]`` to ``reg_wdata[31]``, ``reg_addr[0]`` to
+       ``reg_addr[7]``, ``reg_we``, ``reg_req`` (x 116.748 to 125.196 µm); an
+       empty slot, ``reg_clk`` (125.580), an empty slot; ``reg_rst_n``,
+       ``reg_ack``, ``reg_rdata[0]`` to ``reg_rdata[31]`` (125.964 to
+       133.068). The group steps over the block's M5 supply straps, seven slots
+       in all.
+   * - east, M4, 0.084 × 0.024 µm, 75 pins
+     - ``scan_out[0]`` to ``scan_out[7]`` (y 83.052 to 84.396 µm);
+       ``out_tvalid``, ``out_tready``, ``out_tlast``, ``out_tdata[0]`` to
+       ``out_tdata[63]`` (137.772 to 150.444)
    * - south
-     -
-     - 0
-     -
-     -
+     - no pins
 
 The ports and their function are in :doc:`interface`.
 
@@ -92,7 +97,9 @@ Supply
 ------
 
 The supply pins are the block's M7 straps, 23 of ``VDD`` and 23 of ``VSS``,
-each 0.544 µm wide and running north to south from y = 2.151 to 165.249 µm.
+each 0.544 µm wide and running north to south from y = 2.151 to 165.249 µm,
+but for the two over the keep-out (``VSS`` at x = 241.76 µm and ``VDD`` at
+242.46 µm), which start at y = 15.162 µm.
 Each net repeats every 10.8 µm. ``VSS`` centres lie at x = 4.160 + 10.8 k µm
 and ``VDD`` centres at x = 4.864 + 10.8 k µm, for k = 0 to 22. Under them the
 block has its own grid (``flow/power_grid.tcl``).
@@ -134,7 +141,7 @@ between block and chip:
 
 Sign-off measures the block's drop with that feed and no more: one source at
 each crossing, ``VDD`` straps at y = 5.4 + 21.6 n µm and ``VSS`` straps at
-y = 16.2 + 21.6 n µm, 184 points on ``VDD`` and 161 on ``VSS``
+y = 16.2 + 21.6 n µm, 183 points on ``VDD`` and 161 on ``VSS``
 (``signoff/onega_cs.supply.toml``, from ``scripts/supply_feed.py``). With
 this feed the base revision drops 1.25% on ``VDD`` and 1.30% on ``VSS`` at
 91.8 mW (whole run ``signoff-3``), worst at strip 2's particle memory, within
@@ -146,7 +153,7 @@ Clocks
 
 Both clocks have their trees inside the block and enter at the west (``clk``)
 and north (``reg_clk``) edges. The clock tree report of the tree stage
-(``build/flow/reports/7_cts.clock.rpt``, run ``cts-p3b``) gives the late
+(``build/flow/reports/7_cts.clock.rpt``, run ``route-r11``) gives the late
 arrival at the registers with placement parasitics and a ``BUFx4_ASAP7_75t_L``
 driving the port.
 
@@ -161,26 +168,26 @@ driving the port.
    * - ``clk``
      - SS
      - 25,533
-     - 332.5, 340.7, 358.6 ps
-     - 26.1 ps
+     - 311.7, 321.3, 335.9 ps
+     - 24.2 ps
    * - ``clk``
      - FF
      - 25,533
-     - 194.3, 204.9, 222.2 ps
-     - 28.0 ps
+     - 182.0, 191.9, 207.8 ps
+     - 25.8 ps
    * - ``reg_clk``
      - SS
      - 65
-     - 90.9, 91.3, 91.6 ps
+     - 67.0, 67.4, 67.7 ps
      - 0.7 ps
    * - ``reg_clk``
      - FF
      - 65
-     - 53.6, 53.9, 54.2 ps
-     - 0.6 ps
+     - 39.1, 39.5, 39.9 ps
+     - 0.7 ps
 
-The memories' clock pins hang on the register tree and arrive from 43.0 ps
-before to 17.5 ps after the flops' mean at SS.
+The memories' clock pins hang on the register tree and arrive from 29.8 ps
+before to 7.2 ps after the flops' mean at SS.
 
 The timing views give the routed latency from the pin, extracted, with an
 ideal edge at the port and the block's derates (early 0.95, late 1.05). The
@@ -194,13 +201,13 @@ shortest and longest paths cover every register and memory clock pin.
      - TT
      - FF
    * - ``clk``, shortest to longest
-     - 243.8 to 309.7 ps
-     - 183.4 to 234.4 ps
-     - 148.7 to 191.9 ps
+     - 237.0 to 293.9 ps
+     - 174.8 to 218.4 ps
+     - 139.7 to 178.6 ps
    * - ``reg_clk``, shortest to longest
-     - 69.2 to 76.5 ps
-     - 52.1 to 57.3 ps
-     - 42.4 to 46.5 ps
+     - 48.3 to 56.4 ps
+     - 36.3 to 42.5 ps
+     - 29.4 to 34.5 ps
 
 The chip balances each clock pin against its own registers with the views'
 latency as the pin's insertion delay. Port budgets inside the block count from
@@ -209,8 +216,8 @@ interface paths with the tree included, so the chip's skew at the pin is timed
 at the top.
 
 Inside the block hold is repaired with a margin of 10 ps (``hold_margin`` in
-``flow/route.tcl``), and the routed base keeps +8.8 ps at FF in the router's
-extracted timing (``route-p3c``). The chip's balancing moves only the interface
+``flow/route.tcl``), and the routed base keeps +5.7 ps at FF in the router's
+extracted timing and +5.1 ps in sign-off's (``route-r11``, ``slack-r11``). The chip's balancing moves only the interface
 paths, which the views time. That margin is what the inner paths keep for a
 slower edge at the pin and for crosstalk, which neither the block's timing nor
 the views count, so the chip must not spend it.
@@ -257,21 +264,22 @@ Each revision has Liberty views at three corners, written by
      - clock to output, mean of 109 outputs
    * - SS
      - 0.63 V, 100 °C
-     - 1,061.5 ps
-     - 403.4 ps
+     - 1,067.6 ps
+     - 388.9 ps
    * - TT
      - 0.70 V, 25 °C
-     - 830.9 ps
-     - 289.7 ps
+     - 832.5 ps
+     - 279.7 ps
    * - FF
      - 0.77 V, 0 °C
-     - 705.4 ps
-     - 225.1 ps
+     - 703.7 ps
+     - 218.2 ps
 
-At SS the minimum period leaves 49.5 ps of the 1,111 ps period, the router's
-setup slack. The ECO revision's views (layout ``eco-layout-3``, commit
-``fd4e753``) give 403.5, 289.8 and 225.1 ps of clock to output at SS, TT and
-FF. Clock to output is read at an ideal clock edge and the smallest
+At SS the minimum period leaves 43.4 ps of the 1,111 ps period, the router's
+setup slack. The ECO revision's views (layout ``eco-layout-r11``, hand-off
+``handoff-r11``) give the same clock to output, 388.9, 279.7 and 218.2 ps at
+SS, TT and FF, the same latencies within 0.02 ps, and a minimum period of
+1,104.3 ps at SS, its router's setup slack of 6.7 ps. Clock to output is read at an ideal clock edge and the smallest
 load of the table.
 
 The views are written so that they hold at the top:
@@ -337,7 +345,8 @@ name other paths).
        budgets written against a register clock pin, so they read without the project's own Tcl procedures
      - no
    * - ``onega_cs.pins.csv``
-     - pin order from the final DEF (``flow/pin_order.py``)
+     - pin order from the final DEF, checked against ``flow/pins.csv``
+       (``flow/pin_order.py``)
      - ``views/onega_cs.pins.csv``
 
 Every committed view begins with a comment that names its revision, the make
@@ -354,4 +363,7 @@ three threads. To rebuild and compare::
 check holds the committed views to the build, so a layout change needs a new
 ``make views`` and a commit. ``make handoff-bad`` shows the project's own checks
 failing: the pin order on a DEF whose ``clk`` pin has left the west edge, and
-the view check on a fast view that carries the slow corner's clock to output.
+the pin order on a DEF with ``cand_tdata[16]`` and ``[17]`` swapped against
+``flow/pins.csv``, the view check on a fast view that carries the slow
+corner's clock to output, and on an abstract with an M4 shape across the
+keep-out.

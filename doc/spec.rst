@@ -482,8 +482,99 @@ south-east corner, computed by the floorplan script from the synthesized area.
 - Record store: in the west band beside the input stage.
 - Register port and synchronizers at the north centre, by the register pins.
 - Inputs on the west edge, outputs on the east edge, the register port on the
-  north edge. The keep-out at the south-east corner stays empty.
+  north edge, in the written order below. The keep-out at the die's south-east
+  corner stays empty on every layer.
 - Macros are placed by script in R0 or MY, on the placement grid, with channels
   sized from their pin count.
 - Power: M1 rails, M5 and M6 straps, M7 straps as the block's supply pins,
   nothing above M7. M5 straps cross the macros to reach their M4 pins.
+
+Keep-out
+~~~~~~~~
+
+The chip places one process and voltage monitor beside each engine, in the
+15 × 15 µm square at the block's south-east corner: x 236.1 to 251.1 µm and
+y 0 to 15 µm of the die. The square lies on the die's corner, not the core's,
+so that the chip reaches the monitor across the south and east die edges on
+any layer; the block holds nothing in it, no cell, tap, rail, strap, via, pin
+or wire, on M1 to M7. The floorplan script (``flow/floorplan.tcl``, section
+KEEP-OUT) makes it so:
+
+- A guard band of 0.09 µm runs along the square's west and north sides. It is
+  wider than the largest spacing rule of M1 to M7 (0.072 µm), so any shape the
+  chip draws inside the square, up to its edge, keeps its spacing to the
+  block. The band stops at y = 15.09 µm, 0.03 µm below the row boundary at
+  15.12 µm, so the M1 and M2 rails on that boundary keep their spacing and run
+  on to the core's east edge.
+- A routing obstruction on each of M1 to M7 covers the square and its band,
+  x 236.01 to 251.1 µm, y 0 to 15.09 µm. The router and the power grid keep
+  their spacing to it: rails end at x = 235.98 µm, the M7 supply strap at
+  x = 242.46 µm starts at y = 15.16 µm, and the M5 and M6 straps end short of
+  it on their own pitch.
+- A placement blockage covers the core's part of it, and the rows that reach
+  into it are cut at x = 236.01 µm, so that no tap or endcap lands there.
+
+The outline was computed at RTL freeze with the whole square deducted from the
+core and is kept. The square and its band take 167.2 µm² of the core
+(``build/flow/reports/outline.rpt``). ``make keepout-check`` reads the routed
+DEF of each revision with the LEFs and fails on any shape of M1 to M7 or of
+the cuts between them inside the square; ``make keepout-check-bad`` shows it
+failing on a copy with an M4 wire across the square.
+
+Pins
+~~~~
+
+The pin order is written by hand in ``flow/pins.csv``, an input of the
+floorplan. The floorplan script places each pin from it with ``place_pin`` and
+fixes it; no pin placer runs. Every interface is one contiguous group in bit
+order along its edge, west and east counted from the south and north from the
+west. ``views/onega_cs.pins.csv`` gives the result, and the hand-off fails if
+its order differs from the file.
+
+- Layers. West and east pins are on M4, north pins on M5: the lowest layers
+  above the cells' own wiring (M1 to M3) whose tracks run across those edges,
+  horizontal on M4 and vertical on M5, so a pin's wire leaves the block along
+  its track. M6 and M7 carry the block's supply straps.
+- Pitch. The M4 and M5 tracks lie at 0.012 + 0.048 k µm. Pins stand on every
+  fourth track, 0.192 µm apart, which leaves three free tracks between
+  neighbours for the router inside and the chip outside. The longest group, 67
+  candidate pins, is 12.7 µm long.
+- Shape. Each pin is the layer's least width, 0.024 µm, and 0.084 µm deep from
+  the die edge, the least depth that meets the layer's least area of
+  0.002 µm².
+- Clock and reset. ``clk`` stands at y = 83.724 µm, the M4 track nearest the
+  die's mid-height (83.7 µm), so its tree's trunk runs straight in toward the
+  core's centre and reaches the north and south halves alike. The slot south
+  of it is left empty and the next group starts five slots north, so no signal
+  pin is its neighbour. ``rst_n`` stands two slots south, since its
+  synchronizer is clocked by ``clk`` and the reset tree starts there too.
+  ``reg_clk`` stands at x = 125.580 µm, the M5 track nearest the die's centre
+  line (125.55 µm), above the register port and its synchronizers at the north
+  centre, with an empty slot each side; ``reg_rst_n`` follows east of it.
+- West edge, from the south: the scan inputs, ``scan_en`` and ``scan_mode``
+  (y 80.65 to 82.38 µm); ``rst_n`` and ``clk``; the density group
+  ``rho_valid``, ``rho_ready``, ``rho_data[0:31]`` (y 84.68 to 91.02 µm),
+  facing the ghost memories of strips 0 and 1, which take the densities'
+  start values, and the density intake between them and the edge; the
+  candidate group ``cand_tvalid``, ``cand_tready``, ``cand_tlast``,
+  ``cand_tdata[0:63]`` (y 108.06 to 120.73 µm), just south of the record store,
+  which stands flush with the west edge from y 123.12 µm and takes every
+  candidate, beside strip 1's particle memory.
+- East edge, from the south: ``scan_out[0:7]`` at the height of the scan
+  inputs (y 83.05 to 84.40 µm), and the output group ``out_tvalid``,
+  ``out_tready``, ``out_tlast``, ``out_tdata[0:63]`` (y 137.77 to 150.44 µm),
+  centred at 144.1 µm, the mid-height of the record store's band, where the
+  output stage reads the records and stands (y 115 to 165 µm).
+- North edge, from the west: ``reg_wdata[0:31]``, ``reg_addr[0:7]``,
+  ``reg_we``, ``reg_req``, ``reg_clk``, ``reg_rst_n``, ``reg_ack``,
+  ``reg_rdata[0:31]`` (x 116.75 to 133.07 µm). A slot over one of the core's
+  M5 supply straps, found by the script from the grid it has just built, moves
+  one pitch on, so that each pin's own track runs down into the core; three
+  straps cross the group and move it by seven slots in all.
+- South edge: no pins. It carries the keep-out at its east end, and the chip
+  reaches the monitor across it.
+
+Reserved bits keep their places: every data bus is placed whole, bits unused
+by the function included. The script stops on a port that the file leaves out
+or names twice, on a pin off its layer's tracks, in the keep-out, or beside a
+macro that is flush with that edge of the core.
