@@ -444,7 +444,7 @@ def make_bad(kind, source, target):
     if kind == "macro_r180":
         text, count = re.subn(r"(- \S+ fake\S+ \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) )(N|FN) ;", r"\1S ;", text, count=1)
     elif kind == "pin_side":
-        text, count = re.subn(r"(- cand_tvalid .*?\+ PLACED \( )(-?\d+) (-?\d+)( \))",
+        text, count = re.subn(r"(- cand_tvalid .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \))",
                               lambda match: "%s%s %s%s" % (match.group(1), 60000, 42, match.group(4)), text, count=1, flags=re.S)
     elif kind == "keepout_wire":
         # An M4 wire of the first routed net runs west to east across the keep-out square.
