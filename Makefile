@@ -14,7 +14,7 @@ include tools/mutant_proofs.mk
 include eco/eco.mk
 include flow/eco.mk
 
-.PHONY: ci doc-picture dist-sweep synth floorplan place cts route final clock-report clock-report-bad flow-ci equivalence floorplan-check floorplan-check-place floorplan-check-bad keepout-check keepout-check-bad modes picture FORCE
+.PHONY: ci doc-picture dist-sweep synth floorplan place cts route final clock-report clock-report-bad flow-ci equivalence floorplan-check floorplan-check-place floorplan-check-bad keepout-check keepout-check-bad io-timing modes picture FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -194,6 +194,12 @@ floorplan-check-bad: $(FLOW_BUILD)/5_stitch.odb
 	  fi; \
 	  grep FAIL: $(FLOW_BUILD)/bad/$$kind.log; \
 	done
+
+# I/O TIMING
+# Worst slack of each interface group at both corners on the routed base, a report for the record.
+io-timing: $(FINAL_DIR)/$(TOP).gds
+	$(call run_stage,INPUT_DB=$(FLOW_BUILD)/8_route.odb SPEF=$(FLOW_BUILD)/8_route.spef OUT_DIR=$(FLOW_BUILD) REPORT=$(FLOW_BUILD)/reports/8_route.io_timing.rpt,flow/io_timing.tcl)
+	cat $(FLOW_BUILD)/reports/8_route.io_timing.rpt
 
 # KEEP-OUT ON THE ROUTED LAYOUT
 # The routed DEF of each revision, read with the LEFs, must leave the monitor's square at the die's
