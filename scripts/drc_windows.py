@@ -8,29 +8,42 @@ import sys
 
 import klayout.db as db
 
-# The deck cuts the die into windows of 10 um, 26 columns by 17 rows here. A window is placed in the grid
-# by the centre of its gate shapes, since its cells and rails reach past its edges.
+# The deck cuts the die into windows of about 10 um, 26 columns by 17 rows here.
 COLUMNS = 26
 ROWS = 17
-GATE_LAYER = 7
+# A window is its tile widened by HALO on every side. It holds whole cells, which reach past it,
+# but its vias (V1 to V4, GDS layers 21, 25, 35 and 45) are cut at its edge; 0.6 um was read off
+# the runs' window files. A window's vias must fit inside exactly one widened tile.
+HALO = 0.6
+SLACK = 0.05
+CLIPPED_LAYERS = (21, 25, 35, 45)
 
 
 def windows(run_folder, width, height):
     files = sorted(glob.glob(os.path.join(run_folder, "drc", "window*.gds")))
     if not files:
         sys.exit(f"FAIL: {run_folder} has no window GDS")
+    tile_width, tile_height = width / COLUMNS, height / ROWS
     cells = set()
     for name in files:
         layout = db.Layout()
         layout.read(name)
         top = layout.top_cell()
-        gate = [index for index in layout.layer_indexes() if layout.get_info(index).layer == GATE_LAYER]
-        if not gate or top.dbbox_per_layer(gate[0]).empty():
-            sys.exit(f"FAIL: {name} has no gate shapes")
-        centre = top.dbbox_per_layer(gate[0]).center()
-        cells.add((int(centre.x / (width / COLUMNS)), int(centre.y / (height / ROWS))))
-    if len(cells) != len(files):
-        sys.exit(f"FAIL: {run_folder}: {len(files)} windows fall on {len(cells)} grid cells")
+        box = db.DBox()
+        for index in layout.layer_indexes():
+            if layout.get_info(index).layer in CLIPPED_LAYERS:
+                box += top.dbbox_per_layer(index)
+        if box.empty():
+            sys.exit(f"FAIL: {name} has no shapes on the cut layers")
+        # The tiles whose window, the tile widened by HALO, holds every clipped shape.
+        found = [(column, row) for column in range(COLUMNS) for row in range(ROWS)
+                 if column * tile_width - HALO - SLACK <= box.left and box.right <= (column + 1) * tile_width + HALO + SLACK
+                 and row * tile_height - HALO - SLACK <= box.bottom and box.top <= (row + 1) * tile_height + HALO + SLACK]
+        if len(found) != 1:
+            sys.exit(f"FAIL: {name}: its cut shapes {box} fit {len(found)} windows, not one")
+        if found[0] in cells:
+            sys.exit(f"FAIL: {run_folder}: two windows on tile {found[0]}")
+        cells.add(found[0])
     return cells
 
 
