@@ -27,3 +27,16 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-23,fd4e753,eco-record-2,ECO sign-off (partial),52.4,0.0,6.6,,,,"signoff --only equiv,frozen,goals,size,placement,bench,power,slack --record: all pass; eco_cells 129 of 300; power 91.7 mW; grant path +52.8 ps; figures recorded"
 2026-12-23,3184149,release-1 base,release sign-off,52.3,0.0,6.5,,0,24587,"make release from a clean clone: signoff --release on onega_cs: SIGNOFF PASS, 30 checks, record 17 of 17; drop 1.30%; power 91.8 mW; 1 h 31 min at -j 3"
 2026-12-23,3184149,release-1 eco,release sign-off,52.4,0.0,6.6,,0,,"signoff --release on onega_cs-eco: SIGNOFF PASS, 31 checks, record 18 of 18; 129 cells added, 38 removed, 0 moved; drop 1.30%; power 91.7 mW; make release 3 h 17 min in all, peak 40.1 GB over the process tree"
+2026-12-23,99f2a47,route-r11a,detailed routing,43.6,0.0,5.4,0,0,,"release 1.1 floorplan (keep-out on M1 to M7 at the die corner, pins from flow/pins.csv); extracted; 10 gcell edges over at the last global-route pass, 0 short of tracks; the router's electrical report had hold13218/Y at 528.6 ps slew (limit 320)"
+2026-12-23,99f2a47,slack-r11a,sign-off (partial),48.3,0.0,5.0,,,,"signoff --only slack,electrical on route-r11a: slack 45 of 45; electrical fails on hold13218/Y, 0.525 ns slew at SS against 0.32"
+2026-12-23,99f2a47,eco-layout-r11a,ECO layout,3.4,0.0,5.4,,0,,"ECO on route-r11a; extracted; 171 logic cells added, 22 removed, 0 moved"
+2026-12-23,d8bdf8e,route-r11,detailed routing,43.4,0.0,5.7,0,0,,"design rules repaired again after hold repair; extracted; electrical clean; 3 gcell edges over the 25% reserve by 3 tracks, 0 short of tracks; 806,838 um of wire; keepout-check passes"
+2026-12-23,d8bdf8e,eco-layout-r11b,ECO layout,-8.2,-19.0,5.7,,0,,"ECO on route-r11 with repair at a setup margin of 0 on global routes (+2.2 ps there); extracted; 166 logic cells added, 22 removed"
+2026-12-23,8275441,eco-layout-r11,ECO layout,6.7,0.0,5.7,,0,,"ECO on route-r11, setup repaired to 20 ps on global routes (+12.7 ps there); extracted; 169 logic cells added, 22 removed, 0 moved; 809,240 um of wire; eco-keepout-check, eco-checks and eco-cases pass"
+2026-12-23,d8bdf8e,slack-r11,sign-off (partial),48.0,0.0,5.1,,,,"signoff --only slack,electrical on route-r11: both pass; shift setup +1,448.5 ps; worst slew hold8965/Y 0.311 ns at SS (limit 0.32)"
+2026-12-23,8275441,eco-slack-r11,sign-off (partial),26.1,0.0,5.1,,,,"signoff --only slack,electrical on eco-layout-r11: both pass; worst setup u_update.phase[2] to strip 2's pair_queue[51] through the patch"
+2026-12-23,0c33ec7,handoff-r11,hand-off views,,,,,,,"make handoff and make views on route-r11 and eco-layout-r11: clk minimum period at SS 1,067.6 ps (base) and 1,104.3 ps (ECO); clock to output 388.9, 279.7 and 218.2 ps mean at SS, TT and FF; no abstract shape in the keep-out; make handoff-bad shows all four bad cases failing"
+2026-12-23,3184149,route-r10-rebuild,detailed routing,35.6,0.0,8.9,0,0,,"release 1.0's base rebuilt at four threads in a separate worktree for the I/O comparison; 804,097 um of wire; flow/io_timing.tcl of eb4c470 run on it by hand"
+2026-12-23,eb4c470,io-timing-r11,I/O timing,,,,,,,"make io-timing on route-r11: least setup densities in +81.0 ps at SS, least hold register port in +9.8 ps at FF; every group positive at SS and FF"
+2026-12-23,4177975,drc-r11-seeds,DRC,,,,,0,,"signoff --only drc on route-r11, default draw and seeds 1 to 22, three cores each: all pass, 0 markers beyond stock; 392 of 442 windows together (scripts/drc_windows.py of ef3c141); 43 of the 52 windows half or more under a macro or the keep-out never drawn"
+2026-12-23,8275441,drc-eco-r11-seeds,DRC,,,,,0,,"signoff --only drc on eco-layout-r11, default draw and seeds 1, 3, 5, 10, 11, 14, 16, 17: all pass, 0 markers beyond stock; 52 of the 68 windows that the ECO touched (169 cells, 317 nets) drawn; the 16 others lie over the memory and pair-memory columns"

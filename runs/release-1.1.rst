@@ -1,0 +1,316 @@
+Release 1.1: keep-out, written pin order, whole-die DRC
+======================================================
+
+Release 1.0 (commit ``3184149``) left three things in the way of the chip: the
+monitor's keep-out was a placement blockage at the core's corner, crossed by
+the block's M5 to M7 straps and one signal wire; the pins were placed by the
+pin placer, with bus bits out of order along the edges; and 98 of the die's
+442 DRC windows had not been drawn by any seeded run. Release 1.1 corrects the
+first two in the base's floorplan, rebuilds both revisions from it and draws
+the DRC windows again. This record gives what changed, the runs, and the
+figures of 1.0 and 1.1 side by side.
+
+Floorplan
+---------
+
+- Keep-out (``flow/floorplan.tcl``, KEEP-OUT; ``doc/spec.rst``, Keep-out). The
+  square now lies on the die's corner, x 236.1 to 251.1 µm and y 0 to 15 µm,
+  with routing obstructions on M1 to M7 and a placement blockage over it and a
+  0.09 µm guard band on its west and north sides. The power grid stops short
+  of the obstructions by its spacing rules; the M7 straps at x = 241.76 and
+  242.46 µm now start at y = 15.162 µm, so ``VDD`` loses its feed point at
+  (242.464, 5.4) µm (183 points, ``signoff/onega_cs.supply.toml``).
+- Pins (``flow/pins.csv``; ``doc/spec.rst``, Pins). Every pin is placed from
+  the written order by ``place_pin`` and fixed; no pin placer runs. The groups
+  moved: ``clk`` from the pin placer's place to y = 83.724 µm, the die's
+  mid-height on the west edge; ``reg_clk`` to x = 125.580 µm, the die's centre
+  line on the north edge; every bus in bit order.
+
+The first try at the guard band was 0.12 µm. Its north side then reached past
+the row boundary at 15.12 µm, and the endcap of row 48 lost its ``VSS``
+connection (the grid's check stopped the floorplan, PSM-0069). The band of
+0.09 µm ends 0.03 µm below that boundary.
+
+Base layout (``route-r11``)
+---------------------------
+
+``make final`` at eight threads, from commit ``d8bdf8e``. The first build
+(``route-r11a``, commit ``99f2a47``) routed clean, but sign-off's electrical
+check (``--only slack,electrical``, run ``slack-r11a``) failed on one pin:
+``hold13218``, a ``BUFx2`` that hold repair on the global routes had put on the
+net to 17 write-mask pins of strip 2's particle memory, gave 0.525 ns of slew
+at SS against the limit of 0.32 ns. The router's own electrical report had
+shown it (528.6 ps) without stopping the build. ``flow/route.tcl`` now repairs
+the design rules once more after hold repair, and prints any electrical
+violation left on the extracted routes; the second build is clean there and
+in sign-off (``slack-r11``: worst slew 0.311 ns at SS).
+
+``make keepout-check`` passes on the routed DEF: no shape of M1 to M7 or of a
+cut layer between them lies in the square. ``make keepout-check-bad`` shows the
+check failing on a copy with an M4 wire across the square. The floorplan
+check, the clock report, the project's own checks on the final netlist (scan
+shift through all eight chains at 0 and ±2.5 ns of ``reg_clk`` skew, the
+four-state reset check, the targets) and the supply feed check pass.
+
+ECO layout (``eco-layout-r11``)
+-------------------------------
+
+``flow/eco.tcl`` and ``flow/eco_patch.py`` on the new base's routed database,
+at eight threads, with no hand edit. The first layout on the new base
+(``eco-layout-r11a``, commit ``99f2a47`` with the first base) read +3.4 ps of
+setup at SS in the router's extracted timing, and the one on the second base
+(``eco-layout-r11b``) -8.2 ps: repair on the global routes had brought the
+patch paths to +2.2 ps at its margin of 0, and detailed routing took about
+10 ps more from the touched nets. Setup is now repaired to 20 ps on the global
+routes (``flow/eco.tcl``). Only the new cells may be sized there, and the path
+stopped at +12.7 ps; it ends at +6.7 ps in the router's timing and +26.1 ps in
+sign-off (``eco-slack-r11``).
+
+The worst setup path of the ECO now runs through the patch, from
+``u_update.phase[2]`` through ``eco_58`` and ``eco_134`` into
+``u_update.g_strip[2].u_decode.pair_queue[51]``. Its launch flop is clocked
+49 ps later than its capture flop (308.6 against 259.6 ps at SS), a skew that
+the ECO may not change, since the clock tree is frozen. In release 1.0 the
+ECO's worst path was the base's (strip 3's ghost memory into the lane).
+
+``make eco-changes``: 169 logic cells added, 22 removed, 0 moved (limit 300).
+``make eco-frozen`` wrote the ``[frozen]`` except list again (the pointer flops
+and the 22 removed cells). ``make eco-keepout-check``, ``eco-checks`` and
+``eco-cases`` pass.
+
+Figures
+-------
+
+Sign-off figures come from ``--only slack,electrical`` runs on the layouts
+that ``make signoff`` builds (``slack-r11`` and ``eco-slack-r11``); release
+1.0's from ``release-1``. The router's figures of 1.0 are those of
+``route-p3c`` and ``eco-layout-3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base 1.0
+     - base 1.1
+     - ECO 1.0
+     - ECO 1.1
+     - cause of the change
+   * - setup at SS, sign-off
+     - +52.3 ps
+     - +48.0 ps
+     - +52.4 ps
+     - +26.1 ps
+     - base: the same worst path (strip 3's ghost memory into
+       ``result_residual[15]``) in a new placement; ECO: its worst path now runs
+       through the patch, against 49 ps of frozen clock skew
+   * - setup at SS, router
+     - +49.5 ps
+     - +43.4 ps
+     - +35.8 ps
+     - +6.7 ps
+     - as above
+   * - hold at FF, sign-off
+     - +6.5 ps
+     - +5.1 ps
+     - +6.6 ps
+     - +5.1 ps
+     - hold is repaired to 10 ps in the router's timing, which reads 5.7 ps
+       here; the worst hold is into a pair memory's write data
+   * - shift mode, sign-off, setup at SS and hold at FF
+     - not recorded
+     - +1,448.5 ps, +5.1 ps
+     - not recorded
+     - +1,448.3 ps, +5.1 ps
+     - hold in shift is the functional hold (scan paths are held to it)
+   * - wire length, router
+     - 804,097 µm
+     - 806,838 µm
+     - 808,953 µm (sign-off)
+     - 809,240 µm
+     - pins moved to their groups; the patch's nets
+   * - global-route overflow
+     - 2 gcell edges over the 25% reserve by 2 tracks, none short of tracks
+     - 3 edges by 3 tracks, none short of tracks
+     -
+     -
+     - no overflow in either
+   * - ``clk`` latency at SS, mean at the flops
+     - 340.7 ps
+     - 321.3 ps
+     -
+     -
+     - ``clk`` now enters at the die's mid-height
+   * - ``reg_clk`` latency at SS, mean
+     - 91.3 ps
+     - 67.4 ps
+     -
+     -
+     - ``reg_clk`` now stands above the register port
+   * - ECO cells added, removed, moved
+     -
+     -
+     - 129, 38, 0
+     - 169, 22, 0
+     - a new base netlist (other repair buffers) gives another patch, and the
+       20 ps repair margin adds buffers
+   * - drop per rail, power
+     - 1.25% VDD, 1.30% VSS; 91.8 mW
+     - not yet measured
+     - 1.25%, 1.30%; 91.7 mW
+     - not yet measured
+     - needs the whole runs (Open)
+
+The 1.0 wire length is release-1's sign-off figure; a rebuild of commit
+``3184149`` at four threads (``route-r10-rebuild``) routed to the same total.
+
+Input and output paths
+----------------------
+
+``make io-timing`` (``flow/io_timing.tcl``) reports the worst slack of each
+interface group on the routed base, from its input pins in and to its output
+pins out, in functional mode with the extracted parasitics. The same script
+ran on ``route-r10-rebuild`` for release 1.0. Figures in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup SS 1.0
+     - setup SS 1.1
+     - hold FF 1.0
+     - hold FF 1.1
+   * - candidates in
+     - 397.1
+     - 364.2
+     - 11.5
+     - 12.7
+   * - candidates out
+     - 260.0
+     - 212.8
+     - 49.5
+     - 61.7
+   * - densities in
+     - 75.0
+     - 81.0
+     - 9.0
+     - 9.5
+   * - densities out
+     - 262.3
+     - 224.6
+     - 59.8
+     - 83.4
+   * - survivors in
+     - 122.0
+     - 130.7
+     - 13.4
+     - 23.2
+   * - survivors out
+     - 203.7
+     - 241.6
+     - 73.9
+     - 72.4
+   * - register port in
+     - 5,339.3
+     - 5,350.5
+     - 11.7
+     - 9.8
+   * - register port out
+     - 5,313.1
+     - 5,312.2
+     - 40.1
+     - 43.0
+
+Every group keeps positive slack at both corners against unchanged budgets.
+The least setup slack is still the densities' input (+81.0 ps at SS, 6 ps more
+than in 1.0); the register port's inputs lose 1.9 ps of hold at FF and keep
+9.8 ps. No pin move cost a budget, so the floorplan needed no further change.
+Sign-off's slack check, which times the same ports, passes at every corner and
+in both modes (``slack-r11``, ``eco-slack-r11``).
+
+Abstract and views
+------------------
+
+``make handoff`` (``handoff-r11``) writes both revisions' views. The block's
+routing obstructions over the keep-out would close it in the abstract, so the
+abstract's session takes them off its copy of the database first; both
+abstracts have no shape in the square on any layer. ``flow/check_views.py``
+fails on an abstract shape in the square, and ``make handoff-bad`` shows it
+failing on an abstract with an M4 shape across it; the same target shows the
+pin order failing on a DEF with ``cand_tdata[16]`` and ``[17]`` swapped against
+``flow/pins.csv``. ``views/onega_cs.pins.csv`` is in the written order on
+every edge; ``[[rebuilt]]`` holds it to the build in both configurations.
+
+DRC over the whole die
+----------------------
+
+We ran ``signoff run signoff/onega_cs.toml --only drc`` on ``route-r11`` with
+the default draw and seeds 1 to 22, each with its own ``--out`` at three
+cores, five to eight side by side and never beside a whole sign-off
+(``drc-r11-*``). A run takes about 4.5 GB and 15 minutes alone, 20 to 30
+minutes eight wide. Each run checks 89 of the die's 442 windows.
+``scripts/drc_windows.py`` places each window of a run in the 26 by 17 grid by
+its vias, which the deck cuts at the tile widened by 0.6 µm, and counts the
+windows drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - new windows
+     - stock markers (rules)
+     - time
+   * - ``drc-r11-default``
+     - 89
+     - 50,826 (13)
+     - 897 s
+   * - seeds 1 to 5
+     - 72, 49, 35, 32, 26
+     - 47,776 to 49,446 (14 or 15)
+     - 1,169 to 1,557 s
+   * - seeds 6 to 10
+     - 18, 14, 10, 8, 8
+     - 48,506 to 49,644 (12 to 15)
+     - 1,328 to 1,608 s
+   * - seeds 11 to 15
+     - 5, 6, 8, 0, 2
+     - 48,108 to 49,034 (12 to 15)
+     - 1,354 to 1,521 s
+   * - seeds 16 to 22
+     - 6, 3, 0, 0, 1, 0, 0
+     - 48,141 to 50,702 (12 to 14)
+     - 1,495 to 1,839 s
+
+Every run passed: no marker of a rule that stock blocks don't break. Together
+the 23 runs drew 392 of the 442 windows (``drc_windows.py --all`` fails on the
+other 50, as it should). The draw is not uniform. Of the 52 windows that a
+macro or the keep-out covers for half or more, 43 were never drawn, and the
+seeds after the fourteenth added one window in eight runs. Of the other seven
+undrawn windows four lie partly under a macro (9 to 45%) and three at the
+die's south and east edges. The windows that were never drawn
+hold the macros' abstracts, which the deck takes as black boxes, and the cells
+along their sides. The router's own check covers the whole die and left no
+violation (``route-r11``).
+
+For the ECO revision, ``drc_windows.py --touched`` finds 68 windows that hold
+one of its 169 added cells or a wire of one of the 317 nets it routed again.
+We ran ``signoff run signoff/onega_cs_eco.toml --only drc`` with the default
+draw and seeds 1, 3, 5, 10, 11, 14, 16 and 17, chosen from the base's runs,
+which draw the same windows for the same seed (checked on seed 3). All nine
+passed with no marker beyond stock. They drew 52 of the 68 windows. The 16
+others lie over the memory columns (tiles 11 and 14 of the grid) and the pair
+memories (tiles 9 and 16), where the ECO's rerouted nets cross the macros on
+M5 to M7, and none of them was drawn by any of the 23 base runs either.
+
+Open
+----
+
+- The whole runs of both revisions with ``--record``; the base's was started
+  after the DRC runs and had not ended when this record was written.
+
+- The 50 base windows and 16 ECO windows that no seeded run drew. The sign-off
+  command draws its windows itself and offers only ``--seed``; after 23 seeds
+  the windows over the macros stayed out of the draw. The router's check over
+  the whole die stands in for them.
+- The whole run of the ECO revision with ``--record``, and ``make release`` in
+  a clean clone, which compares its figures with ``runs/signoff.csv``.
+- Drop per rail and power of the ECO revision, which come with its whole run.
