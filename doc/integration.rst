@@ -143,8 +143,8 @@ Sign-off measures the block's drop with that feed and no more: one source at
 each crossing, ``VDD`` straps at y = 5.4 + 21.6 n µm and ``VSS`` straps at
 y = 16.2 + 21.6 n µm, 183 points on ``VDD`` and 161 on ``VSS``
 (``signoff/onega_cs.supply.toml``, from ``scripts/supply_feed.py``). With
-this feed the base revision drops 1.25% on ``VDD`` and 1.30% on ``VSS`` at
-91.8 mW (whole run ``signoff-3``), worst at strip 2's particle memory, within
+this feed the base revision drops 1.25% on ``VDD`` and 1.29% on ``VSS`` at
+91.9 mW (whole run ``signoff-r11``), worst at strip 2's particle memory, within
 the block's 1.5 points. The memories' power is an estimate, so the drop is one
 too. The ECO revision has the same grid and feed.
 

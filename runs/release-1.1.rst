@@ -122,9 +122,9 @@ that ``make signoff`` builds (``slack-r11`` and ``eco-slack-r11``); release
      - not recorded
      - +1,448.3 ps, +5.1 ps
      - hold in shift is the functional hold (scan paths are held to it)
-   * - wire length, router
+   * - wire length
      - 804,097 µm
-     - 806,838 µm
+     - 806,839 µm (sign-off; router 806,838)
      - 808,953 µm (sign-off)
      - 809,240 µm
      - pins moved to their groups; the patch's nets
@@ -153,12 +153,13 @@ that ``make signoff`` builds (``slack-r11`` and ``eco-slack-r11``); release
      - 169, 22, 0
      - a new base netlist (other repair buffers) gives another patch, and the
        20 ps repair margin adds buffers
-   * - drop per rail, power
+   * - drop per rail, power (whole run)
      - 1.25% VDD, 1.30% VSS; 91.8 mW
-     - not yet measured
+     - 1.25% VDD, 1.29% VSS; 91.9 mW
      - 1.25%, 1.30%; 91.7 mW
      - not yet measured
-     - needs the whole runs (Open)
+     - base: the same grid less one feed point; worst at strip 2's particle
+       memory in both
 
 The 1.0 wire length is release-1's sign-off figure; a rebuild of commit
 ``3184149`` at four threads (``route-r10-rebuild``) routed to the same total.
@@ -301,16 +302,29 @@ others lie over the memory columns (tiles 11 and 14 of the grid) and the pair
 memories (tiles 9 and 16), where the ECO's rerouted nets cross the macros on
 M5 to M7, and none of them was drawn by any of the 23 base runs either.
 
+Whole run of the base (``signoff-r11``)
+---------------------------------------
+
+``signoff run signoff/onega_cs.toml -j 3 --record`` on the layouts that
+``make signoff`` builds (``route-r11``, views of ``handoff-r11``), under
+``scripts/peak_memory.py``: SIGNOFF PASS, 29 checks, in 5,519 s (1 h 31 min),
+peak 40.3 GB over its process tree (28.0 GB in its largest process). Setup +48.0 ps at SS, hold +5.1 ps at FF;
+drop 1.25% on ``VDD`` and 1.29% on ``VSS`` at 183 and 161 feed points, worst
+at strip 2's particle memory; power 91.9 mW; mutants 90% and 95%; coverage
+99.8% of lines and 99.6% of branches; ``clk`` port skew 13.2 ps at SS; DRC of
+the default draw with no marker beyond stock; 15 figures written to
+``runs/signoff.csv``.
+
 Open
 ----
 
-- The whole runs of both revisions with ``--record``; the base's was started
-  after the DRC runs and had not ended when this record was written.
+- The whole run of the ECO revision with ``--record``, and ``make release`` in
+  a clean clone of release 1.1.
 
 - The 50 base windows and 16 ECO windows that no seeded run drew. The sign-off
   command draws its windows itself and offers only ``--seed``; after 23 seeds
   the windows over the macros stayed out of the draw. The router's check over
   the whole die stands in for them.
-- The whole run of the ECO revision with ``--record``, and ``make release`` in
-  a clean clone, which compares its figures with ``runs/signoff.csv``.
+- ``make release`` compares every figure with ``runs/signoff.csv``, so it
+  follows the ECO's recorded run.
 - Drop per rail and power of the ECO revision, which come with its whole run.

@@ -40,3 +40,4 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-23,eb4c470,io-timing-r11,I/O timing,,,,,,,"make io-timing on route-r11: least setup densities in +81.0 ps at SS, least hold register port in +9.8 ps at FF; every group positive at SS and FF"
 2026-12-23,4177975,drc-r11-seeds,DRC,,,,,0,,"signoff --only drc on route-r11, default draw and seeds 1 to 22, three cores each: all pass, 0 markers beyond stock; 392 of 442 windows together (scripts/drc_windows.py of ef3c141); 43 of the 52 windows half or more under a macro or the keep-out never drawn"
 2026-12-23,8275441,drc-eco-r11-seeds,DRC,,,,,0,,"signoff --only drc on eco-layout-r11, default draw and seeds 1, 3, 5, 10, 11, 14, 16, 17: all pass, 0 markers beyond stock; 52 of the 68 windows that the ECO touched (169 cells, 317 nets) drawn; the 16 others lie over the memory and pair-memory columns"
+2026-12-24,e7807d2,signoff-r11,sign-off,48.0,0.0,5.1,,0,19951,"whole signoff run --record -j 3 on route-r11: SIGNOFF PASS, 29 checks; drop 1.25% VDD and 1.29% VSS; power 91.9 mW; mutants 90% and 95%; coverage 99.8%/99.6%; 806,839 um of wire; 15 figures recorded; 1 h 31 min, peak 40.3 GB"
