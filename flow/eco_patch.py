@@ -16,6 +16,12 @@ next attempt, so that the matches and take-overs are judged on the case they mis
 that passes is checked on pattern sets that it never saw. With --sharing groups, the strips'
 registers copy a strip drawn for each pattern in every fourth block, so that any two lanes meet
 on a bank on some patterns.
+
+With --uniform-checks N, every check also draws N sets that are uniform at every source. Biased
+sets seldom reach a state that needs many fields to hold middling values at once (a strip's read
+address that differs only with several pair counts and queue entries set), which uniform sets do
+reach. An endpoint found wrong there is rewired with the new cone, and a match refuted there is not
+used again, rather than the set joining the patterns; a patch mended so passes only on fresh sets.
 """
 import argparse
 import fnmatch
@@ -289,11 +295,18 @@ class Netlist:
 BLOCK = 512  # patterns of one bias
 
 
+def uniform(key):
+    """Pattern sets named u1, u2, ... are uniform at every source, with no bias and no sharing."""
+    return key.startswith("u")
+
+
 def biased_word(key, width):
     """Random patterns in blocks of one bias each. Uniform patterns seldom make two fields equal,
     and a bank conflict needs two equal bins and two equal banks, so a quarter of the blocks is
     mostly 0 at every source, a quarter mostly 1, and a quarter takes a bias of its own at each."""
     generator = random.Random(key)
+    if uniform(key):
+        return generator.getrandbits(width)
     word = 0
     for block in range(0, width, BLOCK):
         mode = (block // BLOCK) % 4
@@ -346,6 +359,8 @@ LEADERS = {}
 
 def shared_word(prefix, name, width):
     own = biased_word(f"{prefix} {name}", width)
+    if uniform(prefix):
+        return own
     match = STRIP.search(name)
     if SHARING == "groups" and match:
         strip = int(re.search(r"\[(\d+)\]", match.group(0)).group(1))
@@ -801,6 +816,8 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--patterns", type=int, default=8192)
     parser.add_argument("--check-seeds", type=int, default=4, help="fresh pattern sets of the final check")
+    parser.add_argument("--uniform-checks", type=int, default=0,
+                        help="fresh uniform pattern sets of every check, besides the biased ones")
     parser.add_argument("--attempts", type=int, default=24)
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L")
     parser.add_argument("--sharing", choices=("strip0", "groups"), default="strip0",
@@ -852,11 +869,21 @@ def main():
     # With --refine, each attempt is checked on pattern sets of its own, and a set on which the
     # patched base differs joins the patterns of the next attempt, which then sees the case that its
     # matches and take-overs missed.
-    checks_new = [Simulation(new, width, seed) for seed in range(2, 2 + args.check_seeds)]
+    def check_sets(first, first_uniform):
+        """The check's fresh pattern sets: biased ones, then uniform ones."""
+        return [Simulation(new, width, seed) for seed in range(first, first + args.check_seeds)] \
+            + [Simulation(new, width, f"u{seed}") for seed in range(first_uniform, first_uniform + args.uniform_checks)]
+
+    # A uniform set that finds an endpoint wrong does not join the patterns, since uniform patterns
+    # would change most matches of the biased ones: the endpoint is rewired instead, and a match
+    # that the set refutes is not used again. A patch mended so is then checked on fresh sets.
+    checks_new = check_sets(2, 1)
     blacklist = set()
     forced = set()
     seeds = [1]
     next_seed = 2 + args.check_seeds
+    next_uniform = 1 + args.uniform_checks
+    mended = False
     for attempt in range(1, args.attempts + 1):
         patched, patch, used, substitutions, rewired, base_net = build_patch(
             args, cells, new, (new_run, held_run, new_registers, reach), blacklist, forced, tuple(seeds))
@@ -879,15 +906,25 @@ def main():
                 failing.append(check_new.seed)
         print(f"attempt {attempt}: {len(substitutions)} loads taken over, {rewired} endpoints rewired,"
               f" {len(refuted)} matches refuted, {len(wrong)} endpoints wrong on fresh patterns"
-              f"{f' (pattern sets {seeds})' if args.refine else ''}", flush=True)
+              f"{f' (pattern sets {seeds})' if args.refine else ''}"
+              f"{f'; failing sets {failing}' if failing else ''}", flush=True)
         if not wrong and not refuted:
-            break
-        if args.refine:
-            seeds += failing
+            if not mended:
+                break
+            mended = False
+            checks_new = check_sets(next_seed, next_uniform)
+            next_seed += args.check_seeds
+            next_uniform += args.uniform_checks
+            continue
+        biased = [seed for seed in failing if isinstance(seed, int)]
+        if args.refine and biased:
+            seeds += biased
             new_run = Simulation(new, width, tuple(seeds))
             held_run = Simulation(new, width, tuple(seeds), held={name: 0 for name in new_registers})
-            checks_new = [Simulation(new, width, seed) for seed in range(next_seed, next_seed + args.check_seeds)]
+            checks_new = check_sets(next_seed, next_uniform)
             next_seed += args.check_seeds
+            next_uniform += args.uniform_checks
+            mended = False
             continue
         covered = set()
         for target, net, name, pin, reached_endpoints in substitutions:
@@ -897,6 +934,7 @@ def main():
         wrong -= covered
         blacklist |= refuted
         forced |= wrong
+        mended = True
     else:
         print(f"FAIL: the patched base still differs from the new netlist after {args.attempts} attempts",
               file=sys.stderr)
@@ -908,7 +946,8 @@ def main():
     added = [line[2] for line in patch.lines if line[0] in ("cell", "register")]
     print(f"new registers: {' '.join(new_registers)}")
     print(f"cells added: {len(added)}")
-    print(f"the patched base agrees with the new netlist at every endpoint on {args.check_seeds} fresh pattern sets")
+    print(f"the patched base agrees with the new netlist at every endpoint on {args.check_seeds} fresh biased"
+          f" and {args.uniform_checks} fresh uniform pattern sets")
     return 0
 
 
