@@ -30,7 +30,7 @@ ECO_PATCH := $(ECO_FLOW)/patch.tcl
 $(ECO_PATCH): $(FLOW_BUILD)/8_route.odb $(ECO_SYNTH_NETLIST) flow/eco_patch.py
 	mkdir -p $(ECO_LOG_DIR)
 	python3 flow/eco_patch.py --base $(FLOW_BUILD)/8_route.v --new $(ECO_SYNTH_NETLIST) --liberty $(EQUIV_LIBERTY) \
-	  --inserted 'scan_out*' --sharing groups --refine --uniform-checks 8 --out $@.new > $(ECO_LOG_DIR)/patch.log 2>&1 || { tail -n 5 $(ECO_LOG_DIR)/patch.log; exit 1; }
+	  --inserted 'scan_out*' --sharing groups --refine --uniform-checks 8 --dense 524288 --out $@.new > $(ECO_LOG_DIR)/patch.log 2>&1 || { tail -n 5 $(ECO_LOG_DIR)/patch.log; exit 1; }
 	mv $@.new $@
 	cat $(ECO_LOG_DIR)/patch.log
 

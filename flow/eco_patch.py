@@ -22,6 +22,13 @@ sets seldom reach a state that needs many fields to hold middling values at once
 address that differs only with several pair counts and queue entries set), which uniform sets do
 reach. An endpoint found wrong there is rewired with the new cone, and a match refuted there is not
 used again, rather than the set joining the patterns; a patch mended so passes only on fresh sets.
+
+Even so, a state that one uniform pattern in 30,000 reaches can pass them all. With --dense N, a
+patch that passes is checked once more, endpoint by endpoint among those the new registers reach:
+the endpoint's cone in the new netlist and its counterpart's in the patched base are simulated on
+N patterns that are uniform at the cone's own sources, which is cheap because a cone holds a few
+hundred cells. An endpoint found wrong there gets a copy of its new cone as far as the new
+registers reach, with no net matched inside it, and the patch is checked again from the start.
 """
 import argparse
 import fnmatch
@@ -503,6 +510,45 @@ class Simulation:
             self.values[net] = self.compute(net)
 
 
+class ConeSimulation(Simulation):
+    """Values of the nets asked for, and of their cones alone, on width patterns that are uniform at
+    every source. A register's state is keyed by its name alone, QN being the complement of Q, so
+    that two netlists that read one register from different pins see the same state."""
+
+    def __init__(self, netlist, width, seed):
+        self.netlist = netlist
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.seed = seed
+        self.held = {}
+        self.cache = {}
+        self.values = {}
+
+    def state(self, key):
+        if key not in self.cache:
+            self.cache[key] = random.Random(f"{self.seed} {key}").getrandbits(self.width)
+        return self.cache[key]
+
+    def source(self, net):
+        netlist = self.netlist
+        if net.startswith("<const"):
+            return self.mask if net[6] == "1" else 0
+        driver = netlist.drivers.get(net)
+        if net in netlist.inputs or driver is None:
+            return self.state(f"port {net}")
+        name, pin = driver
+        if name == "<assign>":
+            return None
+        master = netlist.instances[name][0]
+        if master.startswith("TIEHI"):
+            return self.mask
+        if master.startswith("TIELO"):
+            return 0
+        if netlist.cells[master].sequential:
+            return self.state(f"register {name}") ^ (self.mask if pin.startswith("QN") else 0)
+        return None
+
+
 # PATCH
 
 
@@ -543,7 +589,7 @@ class Patch:
         self.lines.append([kind, instance, pin, net])
 
 
-def build_patch(args, cells, new, runs, blacklist, forced, seeds=(1,)):
+def build_patch(args, cells, new, runs, blacklist, forced, seeds=(1,), strict=frozenset()):
     """One attempt: the base is read afresh, patched in place and returned with the patch and the
     matches the attempt relied on."""
     new_run, held_run, new_registers, reach = runs
@@ -779,6 +825,37 @@ def build_patch(args, cells, new, runs, blacklist, forced, seeds=(1,)):
                                       {(n, p) for item in cone for n, p, _ in endpoints_on.get(item, [])}))
                 takeovers += 1
 
+    # STRICT CONES
+    # An endpoint that the dense check found wrong gets a copy of its new cone as far as the new
+    # registers reach, with no net matched there; beyond that, nets are matched as elsewhere.
+    reached = set(reach)
+    strict_made = {}
+
+    def realize_strict(net):
+        if net in strict_made:
+            return strict_made[net]
+        driver = new.drivers.get(net)
+        if net not in reached or driver is None:
+            return realize(net, set())
+        if driver[0] == "<assign>":
+            return realize_strict(driver[1])
+        name, pin = driver
+        master, connections = new.instances[name]
+        if cells[master].sequential:
+            return realize(net, set())
+        instance = patch.name("")
+        patch.add("cell", instance, master)
+        for output in sorted(connections):
+            if new.is_output(name, output):
+                output_net = patch.create_net()
+                strict_made[connections[output]] = output_net
+                base_run.values[output_net] = new_run.values[connections[output]]
+                patch.connect(instance, output, output_net)
+        for input_pin in sorted(connections):
+            if not new.is_output(name, input_pin):
+                patch.connect(instance, input_pin, realize_strict(connections[input_pin]))
+        return strict_made[net]
+
     # REWIRED ENDPOINTS
     # An endpoint behind a chain of buffers that feed it alone (the hold buffers of the layout) is
     # rewired at the head of the chain, so that it keeps its hold delay.
@@ -787,7 +864,8 @@ def build_patch(args, cells, new, runs, blacklist, forced, seeds=(1,)):
         if name in new_registers:
             continue
         counterpart = base_net(name, pin)
-        if (name, pin) not in forced and base_run.values.get(counterpart) == new_run.values[net]:
+        endpoint = (name, pin)
+        if endpoint not in forced and base_run.values.get(counterpart) == new_run.values[net]:
             continue
         if name == "<port>":
             raise ValueError(f"output port {pin} changes; the patch does not rewire ports")
@@ -799,7 +877,8 @@ def build_patch(args, cells, new, runs, blacklist, forced, seeds=(1,)):
             chain.append(buffer)
             name, pin = buffer, base.cells[base.instances[buffer][0]].functions[base.drivers[counterpart][1]][0][0]
             counterpart = base.instances[buffer][1][pin]
-        patch.connect(name, pin, realize(net, set()), "reconnect")
+        source = realize_strict(net) if endpoint in strict else realize(net, set())
+        patch.connect(name, pin, source, "reconnect")
         refresh([item for buffer in chain for item in load_outputs(buffer)])
         rewired += 1
 
@@ -818,6 +897,9 @@ def main():
     parser.add_argument("--check-seeds", type=int, default=4, help="fresh pattern sets of the final check")
     parser.add_argument("--uniform-checks", type=int, default=0,
                         help="fresh uniform pattern sets of every check, besides the biased ones")
+    parser.add_argument("--dense", type=int, default=0,
+                        help="patterns (a power of two) of the last check, uniform at the sources of each"
+                        " endpoint that the new registers reach, cone by cone; 0 leaves it out")
     parser.add_argument("--attempts", type=int, default=24)
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L")
     parser.add_argument("--sharing", choices=("strip0", "groups"), default="strip0",
@@ -869,6 +951,25 @@ def main():
     # With --refine, each attempt is checked on pattern sets of its own, and a set on which the
     # patched base differs joins the patterns of the next attempt, which then sees the case that its
     # matches and take-overs missed.
+    def dense_check(patched, base_net, seed):
+        """Endpoints that the new registers reach, each compared cone by cone with its counterpart
+        in the patched base on args.dense uniform patterns."""
+        new_cones = ConeSimulation(new, args.dense, seed)
+        base_cones = ConeSimulation(patched, args.dense, seed)
+        found = set()
+        for name, pin, net in new.endpoints():
+            if (name in new_registers and pin == "CLK") or (net not in reached and name not in new_registers):
+                continue
+            counterpart = base_net(name, pin)
+            if counterpart is None:
+                found.add((name, pin))
+                continue
+            new_cones.evaluate(net)
+            base_cones.evaluate(counterpart)
+            if new_cones.values[net] != base_cones.values[counterpart]:
+                found.add((name, pin))
+        return found
+
     def check_sets(first, first_uniform):
         """The check's fresh pattern sets: biased ones, then uniform ones."""
         return [Simulation(new, width, seed) for seed in range(first, first + args.check_seeds)] \
@@ -880,13 +981,14 @@ def main():
     checks_new = check_sets(2, 1)
     blacklist = set()
     forced = set()
+    strict = set()
     seeds = [1]
     next_seed = 2 + args.check_seeds
     next_uniform = 1 + args.uniform_checks
     mended = False
     for attempt in range(1, args.attempts + 1):
         patched, patch, used, substitutions, rewired, base_net = build_patch(
-            args, cells, new, (new_run, held_run, new_registers, reach), blacklist, forced, tuple(seeds))
+            args, cells, new, (new_run, held_run, new_registers, reach), blacklist, forced, tuple(seeds), strict)
         refuted = set()
         wrong = set()
         failing = []
@@ -908,6 +1010,17 @@ def main():
               f" {len(refuted)} matches refuted, {len(wrong)} endpoints wrong on fresh patterns"
               f"{f' (pattern sets {seeds})' if args.refine else ''}"
               f"{f'; failing sets {failing}' if failing else ''}", flush=True)
+        if not wrong and not refuted and not mended and args.dense:
+            wrong = dense_check(patched, base_net, f"dense{attempt}")
+            print(f"attempt {attempt}: {len(wrong)} endpoints wrong on {args.dense} uniform patterns of"
+                  f" their cones{f': {sorted(wrong)[:6]}' if wrong else ''}", flush=True)
+            if wrong:
+                # The cone of each such endpoint is built anew as far as the new registers reach:
+                # its nets there take no match, which simulated patterns could not refute.
+                strict |= wrong
+                forced |= wrong
+                mended = True
+                continue
         if not wrong and not refuted:
             if not mended:
                 break

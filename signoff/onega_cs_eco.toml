@@ -18,9 +18,10 @@ start = "build/flow/8_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_update.u_issue.priority_pointer*", "_122349_", "_123087_", "_123107_", "_123119_",
   "_159046_", "_170425_", "_170429_", "_170434_", "_170436_", "_170437_", "_170438_", "_170439_",
-  "_170442_", "_170443_", "_170444_", "_170445_", "_170446_", "_170447_", "_170448_", "_170449_",
-  "_170450_", "_170451_", "_170452_", "_170453_", "_170454_", "_170455_", "_170457_", "_170458_",
-  "_170459_", "_170460_", "_170461_", "_170462_", "_170463_", "_170464_", "rebuffer454"]
+  "_170440_", "_170441_", "_170442_", "_170443_", "_170444_", "_170445_", "_170446_", "_170447_",
+  "_170448_", "_170449_", "_170450_", "_170451_", "_170452_", "_170453_", "_170454_", "_170455_",
+  "_170457_", "_170458_", "_170459_", "_170460_", "_170461_", "_170462_", "_170463_", "_170464_",
+  "rebuffer454"]
 reason = "the pointer flops are new and join a leaf net of the lane clock tree; the others are the cells of the old grant and decode queue logic that the patch left without loads and removed, as make eco-frozen writes them from the change report"
 
 [[goal]]
