@@ -276,10 +276,11 @@ Each revision has Liberty views at three corners, written by
      - 218.2 ps
 
 At SS the minimum period leaves 43.4 ps of the 1,111 ps period, the router's
-setup slack. The ECO revision's views (layout ``eco-layout-r11``, hand-off
-``handoff-r11``) give the same clock to output, 388.9, 279.7 and 218.2 ps at
-SS, TT and FF, the same latencies within 0.02 ps, and a minimum period of
-1,104.3 ps at SS, its router's setup slack of 6.7 ps. Clock to output is read at an ideal clock edge and the smallest
+setup slack. The ECO revision's views (layout ``eco-layout-r11d``, hand-off
+``handoff-r11d``) give the same clock to output, 388.9, 279.7 and 218.2 ps at
+SS, TT and FF, and a minimum period of 1,104.7 ps at SS, its router's setup
+slack of 6.3 ps; their clock latencies were not compared with the base's for
+this layout. Clock to output is read at an ideal clock edge and the smallest
 load of the table.
 
 The views are written so that they hold at the top:

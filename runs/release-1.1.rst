@@ -52,8 +52,8 @@ check, the clock report, the project's own checks on the final netlist (scan
 shift through all eight chains at 0 and ±2.5 ns of ``reg_clk`` skew, the
 four-state reset check, the targets) and the supply feed check pass.
 
-ECO layout (``eco-layout-r11``)
--------------------------------
+ECO layout (``eco-layout-r11``, ``eco-layout-r11c``)
+---------------------------------------------------
 
 ``flow/eco.tcl`` and ``flow/eco_patch.py`` on the new base's routed database,
 at eight threads, with no hand edit. The first layout on the new base
@@ -78,11 +78,68 @@ ECO's worst path was the base's (strip 3's ghost memory into the lane).
 and the 22 removed cells). ``make eco-keepout-check``, ``eco-checks`` and
 ``eco-cases`` pass.
 
+That layout is not equal to the revision. Its whole sign-off run
+(``signoff-eco-r11``) failed ``equiv`` and ``rtl`` on one pin, bit 3 of the
+read address of strip 2's ghost memory
+(``u_update.g_strip[2].u_ghost_ram.u_macro/raddr_in[3]``), and ``gatesim`` on
+6 of its 24 items, each with a wrong result word of the event that first
+needed that bit. The run was stopped there. The patch script
+(``flow/eco_patch.py``) had left the pin on the base's net: the base net and
+the new one agreed on every pattern of its biased sets, checks included.
+On 65,536 states drawn uniformly over the 44 registers of the pin's cone (the
+decode queues and pair counts of all four strips, the phase and the new
+pointer), 9 differ (``eco-patch-probe``). That is a state in which several
+fields hold middling values at once, which the biased sets, built for bank
+conflicts, seldom draw. The slack, electrical and DRC runs of that layout
+read none of this, and ``eco-checks`` (scan shift, reset, targets) does not
+test the revision's function.
+
+``flow/eco_patch.py`` now draws eight uniform sets in every check besides the
+four biased ones (``--uniform-checks 8``). A uniform set that finds an
+endpoint wrong does not join the patterns: when it did (``eco-patch-u8a``),
+most matches of the biased sets changed and the patch grew to 337 cells. The
+endpoint is rewired with the new cone instead, a match that the set refutes is
+not used again, and a patch mended so must then pass fresh sets
+(``eco-patch-u8b``: the method's old patch failed on one uniform set, the
+fifth attempt passed 4 biased and 8 uniform fresh sets, 106 patch cells).
+
+``eco-layout-r11c`` (commit ``7d329e9``): 196 logic cells added, 35 removed,
+0 moved. Its whole run (``signoff-eco-r11c``) failed ``equiv`` on the same bit
+of strip 1's ghost memory, and ``power`` and ``ir``, whose workload fails on
+the final netlist. On 1,048,576 uniform states of its cone the new net and the
+patched one differ on 32 (``eco-patch-probe-2``): about one in 30,000, which
+the 65,536 patterns of the uniform sets miss one time in seven.
+
+The patch therefore ends with a dense check (``--dense 524288``): every
+endpoint that the new registers reach is simulated cone by cone, its cone in
+the new netlist against its counterpart's in the patched base, on 524,288
+patterns that are uniform at the cone's own sources. A cone holds a few
+hundred cells, so this takes seconds. On the patch of ``eco-layout-r11c`` it
+found strip 1's bit and nothing else. An endpoint found wrong there gets a
+copy of its new cone as far as the new registers reach, with no net matched
+inside it, and the patch is checked again from the start
+(``eco-patch-dense``: seven attempts, 124 patch cells, 18 minutes).
+
+The revision's equivalence rests on sign-off's ``equiv`` and ``rtl`` checks.
+The project's equivalence job gave no answer on the ECO's routed database
+against the revision's sources within its budget of 1,800 s, with the
+revision's synthesis stages as hints and with the base's
+(``eco-equiv-try-1``, ``-2``: exit 2, the differing pin not found), so it does
+not stand in for them. The patch's simulation, dense check included, is no
+proof.
+
+``eco-layout-r11d`` (commit ``d026793``): 232 logic cells added (108 of them
+by repair), 37 removed, 0 moved (limit 300). Setup +6.3 ps at SS in the
+router's timing, on the same path from ``u_update.phase[2]`` into strip 2's
+``pair_queue[51]``; hold +5.7 ps at FF. ``make eco-frozen`` wrote the except
+list again (the pointer flops and 37 removed cells); ``eco-frozen-check``, the
+keep-out check and ``eco-checks`` pass. Its views are ``handoff-r11d``.
+
 Figures
 -------
 
-Sign-off figures come from ``--only slack,electrical`` runs on the layouts
-that ``make signoff`` builds (``slack-r11`` and ``eco-slack-r11``); release
+Sign-off figures of 1.1 come from the whole runs ``signoff-r11`` (base, with
+``slack-r11``) and ``signoff-eco-r11d`` (ECO, layout ``eco-layout-r11d``); release
 1.0's from ``release-1``. The router's figures of 1.0 are those of
 ``route-p3c`` and ``eco-layout-3``.
 
@@ -99,7 +156,7 @@ that ``make signoff`` builds (``slack-r11`` and ``eco-slack-r11``); release
      - +52.3 ps
      - +48.0 ps
      - +52.4 ps
-     - +26.1 ps
+     - +24.3 ps
      - base: the same worst path (strip 3's ghost memory into
        ``result_residual[15]``) in a new placement; ECO: its worst path now runs
        through the patch, against 49 ps of frozen clock skew
@@ -107,7 +164,7 @@ that ``make signoff`` builds (``slack-r11`` and ``eco-slack-r11``); release
      - +49.5 ps
      - +43.4 ps
      - +35.8 ps
-     - +6.7 ps
+     - +6.3 ps
      - as above
    * - hold at FF, sign-off
      - +6.5 ps
@@ -120,13 +177,13 @@ that ``make signoff`` builds (``slack-r11`` and ``eco-slack-r11``); release
      - not recorded
      - +1,448.5 ps, +5.1 ps
      - not recorded
-     - +1,448.3 ps, +5.1 ps
+     - +1,448.4 ps, +5.1 ps
      - hold in shift is the functional hold (scan paths are held to it)
    * - wire length
      - 804,097 µm
      - 806,839 µm (sign-off; router 806,838)
      - 808,953 µm (sign-off)
-     - 809,240 µm
+     - 809,768 µm (sign-off)
      - pins moved to their groups; the patch's nets
    * - global-route overflow
      - 2 gcell edges over the 25% reserve by 2 tracks, none short of tracks
@@ -150,14 +207,15 @@ that ``make signoff`` builds (``slack-r11`` and ``eco-slack-r11``); release
      -
      -
      - 129, 38, 0
-     - 169, 22, 0
-     - a new base netlist (other repair buffers) gives another patch, and the
-       20 ps repair margin adds buffers
+     - 232, 37, 0
+     - a new base netlist (other repair buffers) gives another patch; the
+       20 ps repair margin adds buffers (108); the dense check copies strip 1's
+       read-address cone (18 cells)
    * - drop per rail, power (whole run)
      - 1.25% VDD, 1.30% VSS; 91.8 mW
      - 1.25% VDD, 1.29% VSS; 91.9 mW
      - 1.25%, 1.30%; 91.7 mW
-     - not yet measured
+     - 1.25% VDD, 1.29% VSS; 91.8 mW
      - base: the same grid less one feed point; worst at strip 2's particle
        memory in both
 
@@ -315,16 +373,31 @@ at strip 2's particle memory; power 91.9 mW; mutants 90% and 95%; coverage
 the default draw with no marker beyond stock; 15 figures written to
 ``runs/signoff.csv``.
 
+Whole run of the ECO (``signoff-eco-r11d``)
+-------------------------------------------
+
+``signoff run signoff/onega_cs_eco.toml -j 3 --record`` on ``eco-layout-r11d``
+with the views of ``handoff-r11d``, under ``scripts/peak_memory.py``: SIGNOFF
+PASS, 30 checks, in 5,919 s (1 h 38 min), peak 38.6 GB over its process tree
+(28.0 GB in its largest process). ``equiv`` and ``rtl`` pass, ``gatesim`` 24
+of 24. Setup +24.3 ps at SS (``u_update.phase[2]`` into strip 2's
+``pair_queue[51]``), hold +5.1 ps at FF; drop 1.25% on ``VDD`` and 1.29% on
+``VSS``; power 91.8 mW; mutants 90% and 95%; coverage 99.8% of lines and
+99.6% of branches; ``clk`` port skew 13.2 ps; DRC of the default draw with no
+marker beyond stock; ``eco_cells`` 232; 16 figures written to
+``runs/signoff.csv``. The two runs before it, on ``eco-layout-r11`` and
+``eco-layout-r11c``, failed as described under ECO layout.
+
 Open
 ----
 
-- The whole run of the ECO revision with ``--record``, and ``make release`` in
-  a clean clone of release 1.1.
+- ``make release`` in a clean clone of release 1.1 (about 3 h 20 min: both
+  whole runs follow the two rebuilds).
 
 - The 50 base windows and 16 ECO windows that no seeded run drew. The sign-off
   command draws its windows itself and offers only ``--seed``; after 23 seeds
   the windows over the macros stayed out of the draw. The router's check over
   the whole die stands in for them.
-- ``make release`` compares every figure with ``runs/signoff.csv``, so it
-  follows the ECO's recorded run.
-- Drop per rail and power of the ECO revision, which come with its whole run.
+- The ECO patch is worked out and checked by simulation (biased, uniform and
+  dense cone patterns); only sign-off's ``equiv`` and ``rtl`` prove it, since
+  the project's equivalence job gave no answer on the ECO's routed database.

@@ -41,3 +41,19 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-23,4177975,drc-r11-seeds,DRC,,,,,0,,"signoff --only drc on route-r11, default draw and seeds 1 to 22, three cores each: all pass, 0 markers beyond stock; 392 of 442 windows together (scripts/drc_windows.py of ef3c141); 43 of the 52 windows half or more under a macro or the keep-out never drawn"
 2026-12-23,8275441,drc-eco-r11-seeds,DRC,,,,,0,,"signoff --only drc on eco-layout-r11, default draw and seeds 1, 3, 5, 10, 11, 14, 16, 17: all pass, 0 markers beyond stock; 52 of the 68 windows that the ECO touched (169 cells, 317 nets) drawn; the 16 others lie over the memory and pair-memory columns"
 2026-12-24,e7807d2,signoff-r11,sign-off,48.0,0.0,5.1,,0,19951,"whole signoff run --record -j 3 on route-r11: SIGNOFF PASS, 29 checks; drop 1.25% VDD and 1.29% VSS; power 91.9 mW; mutants 90% and 95%; coverage 99.8%/99.6%; 806,839 um of wire; 15 figures recorded; 1 h 31 min, peak 40.3 GB"
+2026-12-24,0fc2892,route-r11-rebuild,detailed routing,,,,,,,"make final at eight threads on a new machine with an empty build folder: the same base; make handoff gave base views equal to those committed from handoff-r11"
+2026-12-24,0fc2892,signoff-eco-r11,sign-off,,,,,,,"whole signoff run --record -j 3 on eco-layout-r11: FAIL; equiv fails (u_update.g_strip[2].u_ghost_ram.u_macro/raddr_in[3] differs from the synthesized netlist), rtl fails (the same pin; 747 registers undecided), gatesim fails 6 of 24 items (wrong result words in workload, stalls, overflow, reset_reg, edges, dense_conflicts); rebuilt errs (no views built yet); the 17 checks before pass; stopped by hand after gatesim at 2,812 s"
+2026-12-24,0fc2892,eco-patch-probe,ECO patch,,,,,,,"the patch's bit 3 of strip 2's ghost-memory read address against the new netlist's, on 65,536 uniform states of the 44 registers of its cone: 9 differ; the patch's biased sets had drawn none"
+2026-12-24,0fc2892,eco-patch-u8a,ECO patch,,,,,,,"flow/eco_patch.py with 8 uniform check sets that join the patterns when they fail: 4 attempts, 99 endpoints rewired, 337 patch cells (over the 300 limit before repair); not used"
+2026-12-24,0fc2892,eco-equiv-try-1,equivalence,,,,,,,"eqcheck of the eco-layout-r11 database against the ECO sources, ECO synthesis stages as hints, four threads: INCONCLUSIVE (exit 2), budget spent at 1,248 s of 1,800; the differing pin not named"
+2026-12-24,0fc2892,eco-equiv-try-2,equivalence,,,,,,,"the same with the base synthesis stages as hints: INCONCLUSIVE (exit 2) at 1,345 s of 1,800"
+2026-12-24,7d329e9,eco-patch-u8b,ECO patch,,,,,,,"flow/eco_patch.py --uniform-checks 8: a uniform set found 1 endpoint wrong on attempt 3 (release 1.0's method's patch), rewired on attempt 4, passes 4 biased and 8 uniform fresh sets on attempt 5; 106 patch cells; 11 min 27 s"
+2026-12-24,7d329e9,eco-layout-r11c,ECO layout,-3.6,-3.6,5.7,,0,,"flow/eco.tcl at four threads on route-r11 with the patch of eco-patch-u8b: 196 logic cells added (90 by repair), 35 removed, 0 moved; router setup -3.6 ps at SS on phase[2] to strip 2's pair_queue[51] (49 ps frozen skew); make eco-frozen wrote 36 entries; eco-keepout-check passes"
+2026-12-24,45ff04e,handoff-r11c,hand-off,,,,,,,"make handoff at eight threads: base views equal those committed; ECO abstract and timing views made again from eco-layout-r11c"
+2026-12-24,45ff04e,signoff-eco-r11c,sign-off,,,,,,,"whole signoff run --record -j 3 on eco-layout-r11c: FAIL; equiv fails on u_update.g_strip[1].u_ghost_ram.u_macro/raddr_in[3]; power and ir err (the workload fails on the final netlist, word 154 of event 2); the 15 checks before pass (frozen 7 of 7 with 35 removed cells excepted, lvs, crossings, coverage, bench 16 of 16); stopped by hand at 2,427 s"
+2026-12-24,45ff04e,eco-patch-probe-2,ECO patch,,,,,,,"strip 1's bit 3 of the ghost-memory read address on 1,048,576 uniform states of its cone: the new net and the base's differ on 137, the new net and eco-layout-r11c's on 32; the patch's 8 uniform sets of 8,192 had drawn none of them"
+2026-12-24,45ff04e,eco-checks-r11c,own checks,,,,,,,"make eco-checks on eco-layout-r11c: scan shift through all eight chains, the four-state reset check and the targets pass; 6 min 54 s"
+2026-12-24,d026793,eco-patch-dense,ECO patch,,,,,,,"flow/eco_patch.py --uniform-checks 8 --dense 524288: attempt 5 (eco-layout-r11c's patch) passes the sets and fails the dense check on strip 1's raddr_in[3] alone; its cone is copied within the pointer's reach; attempt 7 passes fresh sets and the dense check; 124 patch cells; 18 min"
+2026-12-24,d026793,eco-layout-r11d,ECO layout,6.3,0.0,5.7,,0,,"flow/eco.tcl at four threads on route-r11 with the patch of eco-patch-dense: 232 logic cells added (108 by repair), 37 removed, 0 moved; router setup +6.3 ps at SS on phase[2] to strip 2's pair_queue[51]; make eco-frozen wrote 38 entries; eco-keepout-check passes"
+2026-12-24,e0148d0,handoff-r11d,hand-off,,,,,,,"make handoff: base views equal those committed; ECO views from eco-layout-r11d, minimum period 1,104.7 ps at SS; clock to output 388.9, 279.7 and 218.2 ps at SS, TT and FF"
+2026-12-24,e0148d0,signoff-eco-r11d,sign-off,24.3,0.0,5.1,,0,19969,"whole signoff run --record -j 3 on eco-layout-r11d (views handoff-r11d): SIGNOFF PASS, 30 checks; equiv and rtl pass; gatesim 24 of 24; drop 1.25% VDD and 1.29% VSS; power 91.8 mW; mutants 90% and 95%; coverage 99.8%/99.6%; eco_cells 232; 809,768 um of wire; 16 figures recorded; 1 h 38 min, peak 38.6 GB"

@@ -16,17 +16,17 @@ onega_cs,timed_endpoints,105830
 onega_cs,wire_length_um,806839
 onega_cs-eco,bench_event_interval_cycles,396
 onega_cs-eco,bench_event_latency_cycles,928
-onega_cs-eco,cell_area_um2,20002.2
+onega_cs-eco,cell_area_um2,19969
 onega_cs-eco,core_area_um2,40244.9
 onega_cs-eco,die_area_um2,42034.1
-onega_cs-eco,eco_cells,129
+onega_cs-eco,eco_cells,232
 onega_cs-eco,excepted_endpoints,134
 onega_cs-eco,exceptions,12
-onega_cs-eco,hold_slack_ns,0.006578
+onega_cs-eco,hold_slack_ns,0.005084
 onega_cs-eco,max_delays_ns,1.111
 onega_cs-eco,period_ns,1.111
-onega_cs-eco,power_mw,91.6821
-onega_cs-eco,setup_slack_ns,0.052402
+onega_cs-eco,power_mw,91.7968
+onega_cs-eco,setup_slack_ns,0.024291
 onega_cs-eco,synth_cells,121303
 onega_cs-eco,timed_endpoints,105838
-onega_cs-eco,wire_length_um,808953
+onega_cs-eco,wire_length_um,809768
