@@ -360,6 +360,15 @@ others lie over the memory columns (tiles 11 and 14 of the grid) and the pair
 memories (tiles 9 and 16), where the ECO's rerouted nets cross the macros on
 M5 to M7, and none of them was drawn by any of the 23 base runs either.
 
+Those nine runs were made on ``eco-layout-r11``, which sign-off's equivalence
+check then refused (ECO layout, above). On the layout of release 1.1,
+``eco-layout-r11d``, the ECO touches 67 windows (232 added cells, 421 nets
+routed again). The default draw of its whole run and seeds 1, 3, 5 and 10
+(``drc-eco-r11d-seeds``, four side by side, 989 to 1,023 s each) all passed
+with no marker beyond stock and drew 40 of the 67; the other 27 lie over the
+memory and pair-memory columns, as before. Seeds 11, 14, 16 and 17, which drew
+windows there on the earlier layout, were not run again for want of time.
+
 Whole run of the base (``signoff-r11``)
 ---------------------------------------
 
@@ -394,7 +403,8 @@ Open
 - ``make release`` in a clean clone of release 1.1 (about 3 h 20 min: both
   whole runs follow the two rebuilds).
 
-- The 50 base windows and 16 ECO windows that no seeded run drew. The sign-off
+- The 50 base windows, and 27 of the 67 windows that the ECO of
+  ``eco-layout-r11d`` touched, that no seeded run drew. The sign-off
   command draws its windows itself and offers only ``--seed``; after 23 seeds
   the windows over the macros stayed out of the draw. The router's check over
   the whole die stands in for them.

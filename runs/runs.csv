@@ -57,3 +57,4 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-24,d026793,eco-layout-r11d,ECO layout,6.3,0.0,5.7,,0,,"flow/eco.tcl at four threads on route-r11 with the patch of eco-patch-dense: 232 logic cells added (108 by repair), 37 removed, 0 moved; router setup +6.3 ps at SS on phase[2] to strip 2's pair_queue[51]; make eco-frozen wrote 38 entries; eco-keepout-check passes"
 2026-12-24,e0148d0,handoff-r11d,hand-off,,,,,,,"make handoff: base views equal those committed; ECO views from eco-layout-r11d, minimum period 1,104.7 ps at SS; clock to output 388.9, 279.7 and 218.2 ps at SS, TT and FF"
 2026-12-24,e0148d0,signoff-eco-r11d,sign-off,24.3,0.0,5.1,,0,19969,"whole signoff run --record -j 3 on eco-layout-r11d (views handoff-r11d): SIGNOFF PASS, 30 checks; equiv and rtl pass; gatesim 24 of 24; drop 1.25% VDD and 1.29% VSS; power 91.8 mW; mutants 90% and 95%; coverage 99.8%/99.6%; eco_cells 232; 809,768 um of wire; 16 figures recorded; 1 h 38 min, peak 38.6 GB"
+2026-12-24,2b18498,drc-eco-r11d-seeds,DRC,,,,,0,,"signoff --only drc on eco-layout-r11d, seeds 1, 3, 5 and 10 at three cores each, four side by side (989 to 1,023 s), with the default draw of signoff-eco-r11d: all pass, 0 markers beyond stock; 40 of the 67 windows that the ECO touched (232 cells, 421 nets) drawn (scripts/drc_windows.py --touched fails on the other 27)"
