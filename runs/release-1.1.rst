@@ -367,7 +367,12 @@ routed again). The default draw of its whole run and seeds 1, 3, 5 and 10
 (``drc-eco-r11d-seeds``, four side by side, 989 to 1,023 s each) all passed
 with no marker beyond stock and drew 40 of the 67; the other 27 lie over the
 memory and pair-memory columns, as before. Seeds 11, 14, 16 and 17, which drew
-windows there on the earlier layout, were not run again for want of time.
+windows there on the earlier layout, were then run on it as well
+(``drc-eco-r11d-seeds-2``, four side by side, 1,012 to 1,073 s each): all four
+pass with no marker beyond stock. The nine runs together drew 46 of the 67
+touched windows; of the 21 others, 18 lie over the memory columns (columns
+11 and 14 of the grid, rows 5 to 13) and three beside the pair memories
+(columns 9, 15 and 16), where the rerouted nets cross the macros on M5 to M7.
 
 Whole run of the base (``signoff-r11``)
 ---------------------------------------
@@ -400,10 +405,7 @@ marker beyond stock; ``eco_cells`` 232; 16 figures written to
 Open
 ----
 
-- ``make release`` in a clean clone of release 1.1 (about 3 h 20 min: both
-  whole runs follow the two rebuilds).
-
-- The 50 base windows, and 27 of the 67 windows that the ECO of
+- The 50 base windows, and 21 of the 67 windows that the ECO of
   ``eco-layout-r11d`` touched, that no seeded run drew. The sign-off
   command draws its windows itself and offers only ``--seed``; after 23 seeds
   the windows over the macros stayed out of the draw. The router's check over

@@ -115,3 +115,122 @@ stood beside the locked limits.
 Not done by this run: the DRC windows that sign-off's seeded sample did not
 draw (``runs/closure.rst``), and the mutant survivors 3 and 95, which are
 neither caught nor proved (``doc/verification.rst``).
+
+Release 1.1
+===========
+
+Release 1.1 was built and signed off by one run of ``make release`` in a
+fresh clone of commit ``befe751``, standing beside the locked limits, with
+``build/`` linked to an empty folder under ``/var/cache``. That is run
+``release-1.1``. ``make signoff`` now also runs the keep-out check on both
+routed layouts and on a copy with a wire across the square, and the hand-off
+views' checks on their bad inputs (``runs/release-1.1.rst``). The record that
+the release bars compare against was written beforehand by ``signoff-r11``
+(base) and ``signoff-eco-r11d`` (ECO).
+
+Time and memory
+---------------
+
+From ``build/release.mem`` (sampled every 10 s) and the times of the stage
+logs in the clone's build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - from
+     - to
+   * - base: synthesis to GDS, clock report
+     - 0 min
+     - 3 min
+   * - base: own checks on the final netlist, supply feed check, keep-out
+       check and its bad input
+     - 3 min
+     - 10 min
+   * - ECO: synthesis, patch (15 min), layout, GDS
+     - 10 min
+     - 28 min
+   * - ECO: own checks, cases, frozen list, keep-out check
+     - 28 min
+     - 35 min
+   * - hand-off views of both revisions and their bad inputs
+     - 35 min
+     - 36 min
+   * - base: whole sign-off with the release bars
+     - 36 min
+     - 2 h 16 min
+   * - ECO: whole sign-off with the release bars, cell count
+     - 2 h 16 min
+     - 3 h 48 min
+
+``make release`` ended with exit 0 after 13,723 s (3 h 48 min), against
+3 h 17 min for release 1.0: the ECO's patch script now ends with its uniform
+and dense checks (15 minutes against 3.5), and each whole sign-off took 7 to
+8 minutes longer. The process tree peaked at 39.4 GB, 10,187 s after the
+start, inside the ECO's sign-off; its largest process, sign-off's own, held
+28.6 GB. The build folder's routed DEFs (``8_route.def``, ``9_eco.def``) and
+final DEFs of both revisions are byte-identical to those of ``route-r11`` and
+``eco-layout-r11d`` built in the working tree.
+
+Outcome
+-------
+
+Both revisions give SIGNOFF PASS with the release bars (excerpts in
+``runs/release-excerpts.txt``, second part). ``lock`` passes in both. Every
+figure equals that of the recorded run (``signoff-r11``,
+``signoff-eco-r11d``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (``onega_cs``)
+     - ECO (``onega_cs-eco``)
+   * - verdict
+     - SIGNOFF PASS, 30 checks pass; N/A frozen, antenna, levels, faults
+     - SIGNOFF PASS, 31 checks pass; N/A antenna, levels, faults
+   * - setup at SS, func / shift
+     - +48.0 ps / +1,448.5 ps
+     - +24.3 ps / +1,448.4 ps
+   * - hold at FF
+     - +5.1 ps
+     - +5.1 ps
+   * - ``clk`` skew, latency, port skew
+     - 25.7 ps, 283.8 ps, 13.2 ps
+     - 25.6 ps, 283.7 ps, 13.2 ps
+   * - power (estimate: typical memory models)
+     - 91.9 mW
+     - 91.8 mW
+   * - static drop (estimate)
+     - 1.29% (9.03 mV)
+     - 1.29% (9.03 mV)
+   * - coverage, lines and branches
+     - 99.8%, 99.6%
+     - 99.8%, 99.6%
+   * - mutants, all and control
+     - 90%, 95%
+     - 90%, 95%
+   * - DRC markers beyond stock (default draw)
+     - 0 (50,826 stock)
+     - 0 (51,488 stock)
+   * - wire length
+     - 806,839 µm
+     - 809,768 µm
+   * - ECO cells added, removed, moved
+     -
+     - 232, 37, 0; goal at most 300 passes
+   * - record
+     - 17 figures within 2%
+     - 18 figures within 2%
+
+The project's own checks passed in the same run: scan shift through all
+eight chains at 0 and ±2.5 ns of ``reg_clk`` skew on both final netlists, the
+four-state reset check on both synthesized netlists, the targets, the supply feed check, the keep-out
+check on both routed DEFs (and its failure on the copy with a wire across the
+square), the pin order and view checks (and their failures on the moved
+``clk`` pin, the swapped bus bits, the slow fast view and the abstract with a
+shape in the square), the ECO's cases and its frozen list.
+
+Not done by this run: the DRC windows that sign-off's seeded draw leaves out
+(``runs/release-1.1.rst``, DRC over the whole die), and the mutant survivors
+3 and 95, which are neither caught nor proved (``doc/verification.rst``).

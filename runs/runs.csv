@@ -12,7 +12,7 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-22,8d8c3e3,signoff-2,whole sign-off,55.1,0.0,6.4,,2,24587,SIGNOFF FAIL on drc alone (V0.M1.AUX.3; 89 of 442 windows); 27 checks pass; drop 0.82%; power 91.8 mW at TT; mutants 90% and 95%
 2026-12-23,2039431,route-p3c,detailed routing,49.5,0.0,8.8,0,0,24587,extracted; hold is FF's; signal wires on M2 to M7 (no M1 wire); 2 gcell edges over the 25% routing reserve
 2026-12-23,6da4d1f,handoff-1,hand-off views,,,,,,,"base revision on route-p3c; Liberty at SS, TT and FF: clk minimum period 1061.5, 830.9 and 705.4 ps, clock to output 403.4, 289.7 and 225.1 ps mean; same views at 1 and 3 threads; rebuilt 5 of 5"
-2026-12-23,edaf4a9,mutants-a,mutants,,,,,,,90% of 30 and 95% of 20 in control with the reset_core step for the strip gates; survivors 3, 18, 19 and 95 as in signoff-2
+2026-12-23,edaf4a9,mutants-a,mutants,,,,,,,"90% of 30 and 95% of 20 in control with the reset_core step for the strip gates; survivors 3, 18, 19 and 95 as in signoff-2"
 2026-12-23,c6607bd,eco-layout-1,ECO layout,35.2,0.0,8.8,,0,,"rotating priority laid into route-p3c; extracted; 143 logic cells added, 13 removed, 0 moved; 138 nets rerouted; eight chains of 3,199 flops"
 2026-12-23,2039431,drc-seeds,DRC,,,,,0,,signoff --only drc on route-p3c with the default seed and seeds 1 to 8: 0 markers beyond stock in each; 344 of 442 windows together (scripts/drc_windows.py)
 2026-12-23,20326e3,ir-feed,power and drop,,,,,,,"signoff --only power,ir with the M8 feed points: 91.8 mW; drop 1.25% on VDD and 1.30% on VSS at strip 2's particle memory"
@@ -58,3 +58,6 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-24,e0148d0,handoff-r11d,hand-off,,,,,,,"make handoff: base views equal those committed; ECO views from eco-layout-r11d, minimum period 1,104.7 ps at SS; clock to output 388.9, 279.7 and 218.2 ps at SS, TT and FF"
 2026-12-24,e0148d0,signoff-eco-r11d,sign-off,24.3,0.0,5.1,,0,19969,"whole signoff run --record -j 3 on eco-layout-r11d (views handoff-r11d): SIGNOFF PASS, 30 checks; equiv and rtl pass; gatesim 24 of 24; drop 1.25% VDD and 1.29% VSS; power 91.8 mW; mutants 90% and 95%; coverage 99.8%/99.6%; eco_cells 232; 809,768 um of wire; 16 figures recorded; 1 h 38 min, peak 38.6 GB"
 2026-12-24,2b18498,drc-eco-r11d-seeds,DRC,,,,,0,,"signoff --only drc on eco-layout-r11d, seeds 1, 3, 5 and 10 at three cores each, four side by side (989 to 1,023 s), with the default draw of signoff-eco-r11d: all pass, 0 markers beyond stock; 40 of the 67 windows that the ECO touched (232 cells, 421 nets) drawn (scripts/drc_windows.py --touched fails on the other 27)"
+2026-12-24,befe751,release-1.1 base,release sign-off,48.0,0.0,5.1,,0,19951,"make release from a clean clone: signoff --release on onega_cs: SIGNOFF PASS, 30 checks, record 17 of 17; drop 1.29%; power 91.9 mW; 806,839 um of wire; routed and final DEFs byte-identical to route-r11; 1 h 40 min at -j 3"
+2026-12-24,befe751,release-1.1 eco,release sign-off,24.3,0.0,5.1,,0,19969,"signoff --release on onega_cs-eco: SIGNOFF PASS, 31 checks, record 18 of 18; 232 cells added, 37 removed, 0 moved; drop 1.29%; power 91.8 mW; DEFs byte-identical to eco-layout-r11d; make release 3 h 48 min in all, peak 39.4 GB over the process tree"
+2026-12-24,befe751,drc-eco-r11d-seeds-2,DRC,,,,,0,,"signoff --only drc on eco-layout-r11d, seeds 11, 14, 16 and 17 at three cores each, four side by side (1,012 to 1,073 s): all pass, 0 markers beyond stock; with the default draw and seeds 1, 3, 5, 10, 46 of the 67 windows that the ECO touched drawn (scripts/drc_windows.py --touched fails on the other 21, over the memory columns)"
