@@ -350,6 +350,19 @@ hold the macros' abstracts, which the deck takes as black boxes, and the cells
 along their sides. The router's own check covers the whole die and left no
 violation (``route-r11``).
 
+The base's draw was tried again on the layout of release 1.1 with seeds 23 to
+30 (``drc-r11-seeds-2``, four side by side, 980 to 1,089 s each). All eight
+pass with no marker beyond stock (47,930 to 50,754 stock markers in 12 to 14
+rules). They drew five of the 50 windows left before: two that the macros
+cover for 72% and 100% (columns 9 and 4 of the grid, rows 4 and 3, north at
+the top), and three that they cover for 0 to 19%. Together the 31 runs have
+drawn 397 of the 442 windows. Of the 45 left, 41 lie half or more under a
+memory or the keep-out (coverage worked out once, by a short computation not
+kept in the repository, from the routed DEF's macro placements, the memories'
+LEF sizes and the same 26 by 17 grid), two partly under one (39% and 45%),
+and two at the die's east and south edges with no macro; the new seeds drew
+one new window in four runs.
+
 For the ECO revision, ``drc_windows.py --touched`` finds 68 windows that hold
 one of its 169 added cells or a wire of one of the 317 nets it routed again.
 We ran ``signoff run signoff/onega_cs_eco.toml --only drc`` with the default
@@ -405,9 +418,9 @@ marker beyond stock; ``eco_cells`` 232; 16 figures written to
 Open
 ----
 
-- The 50 base windows, and 21 of the 67 windows that the ECO of
+- The 45 base windows (after 31 runs), and 21 of the 67 windows that the ECO of
   ``eco-layout-r11d`` touched, that no seeded run drew. The sign-off
-  command draws its windows itself and offers only ``--seed``; after 23 seeds
+  command draws its windows itself and offers only ``--seed``; after 31 runs
   the windows over the macros stayed out of the draw. The router's check over
   the whole die stands in for them.
 - The ECO patch is worked out and checked by simulation (biased, uniform and

@@ -61,3 +61,4 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-24,befe751,release-1.1 base,release sign-off,48.0,0.0,5.1,,0,19951,"make release from a clean clone: signoff --release on onega_cs: SIGNOFF PASS, 30 checks, record 17 of 17; drop 1.29%; power 91.9 mW; 806,839 um of wire; routed and final DEFs byte-identical to route-r11; 1 h 40 min at -j 3"
 2026-12-24,befe751,release-1.1 eco,release sign-off,24.3,0.0,5.1,,0,19969,"signoff --release on onega_cs-eco: SIGNOFF PASS, 31 checks, record 18 of 18; 232 cells added, 37 removed, 0 moved; drop 1.29%; power 91.8 mW; DEFs byte-identical to eco-layout-r11d; make release 3 h 48 min in all, peak 39.4 GB over the process tree"
 2026-12-24,befe751,drc-eco-r11d-seeds-2,DRC,,,,,0,,"signoff --only drc on eco-layout-r11d, seeds 11, 14, 16 and 17 at three cores each, four side by side (1,012 to 1,073 s): all pass, 0 markers beyond stock; with the default draw and seeds 1, 3, 5, 10, 46 of the 67 windows that the ECO touched drawn (scripts/drc_windows.py --touched fails on the other 21, over the memory columns)"
+2026-12-24,e5e2d4e,drc-r11-seeds-2,DRC,,,,,0,,"signoff --only drc on route-r11 (release 1.1's base), seeds 23 to 30 at three cores each, four side by side (980 to 1,089 s): all pass, 0 markers beyond stock; five of the 50 windows left by drc-r11-seeds drawn, 397 of 442 over 31 runs; scripts/drc_windows.py --all still fails on 45"
