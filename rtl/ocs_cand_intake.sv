@@ -4,6 +4,7 @@ module ocs_cand_intake
 (
   input  logic                          clk,
   input  logic                          reset_active,
+  input  logic                          test_enable,
 
   // EVENT CONTROL
   input  logic                          event_start,      // pulse, opens the intake of the next event

@@ -183,6 +183,7 @@ module ocs_capture
   ocs_cand_intake u_cand_intake (
     .clk             (clk),
     .reset_active    (reset_active),
+    .test_enable     (test_enable),
     .event_start     (event_start),
     .event_half      (a_event_half),
     .event_slot      (event_slot),
@@ -213,6 +214,7 @@ module ocs_capture
   ocs_rho_intake u_rho_intake (
     .clk              (clk),
     .reset_active     (reset_active),
+    .test_enable      (test_enable),
     .rho_valid        (rho_valid),
     .rho_ready        (rho_ready),
     .rho_data         (rho_data),
@@ -270,6 +272,7 @@ module ocs_capture
     ocs_sort u_sort (
       .clk              (strip_clk),
       .reset_active     (reset_active),
+      .test_enable      (test_enable),
       .event_start      (event_start),
       .event_half       (a_event_half),
       .particle_count   (a_particle_count[strip]),

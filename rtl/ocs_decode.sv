@@ -4,6 +4,7 @@ module ocs_decode
 (
   input  logic        clk,
   input  logic        reset_active,
+  input  logic        test_enable,
 
   // CONTROL
   input  logic        start,                 // new event, clears every queue

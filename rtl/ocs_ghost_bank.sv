@@ -7,6 +7,7 @@ module ocs_ghost_bank
 (
   input  logic             clk,
   input  logic             reset_active,
+  input  logic             test_enable,
   input  logic             clear,                // start of an update
 
   // VALID BIT LOOKUP, for the heads of the lanes

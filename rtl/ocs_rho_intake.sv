@@ -4,6 +4,7 @@ module ocs_rho_intake
 (
   input  logic                           clk,
   input  logic                           reset_active,
+  input  logic                           test_enable,
 
   // DENSITY STREAM
   input  logic                           rho_valid,

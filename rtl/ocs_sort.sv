@@ -4,6 +4,7 @@ module ocs_sort
 (
   input  logic                                 clk,             // gated, runs during stage A
   input  logic                                 reset_active,
+  input  logic                                 test_enable,
 
   // EVENT
   input  logic                                 event_start,

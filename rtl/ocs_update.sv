@@ -335,6 +335,7 @@ module ocs_update
     ocs_decode u_decode (
       .clk             (lane_clk),
       .reset_active    (reset_active),
+      .test_enable     (test_enable),
       .start           (b_take),
       .fetch_enable    (fetch_enable),
       .half            (event_half),
@@ -387,6 +388,7 @@ module ocs_update
     ) u_ghost_bank (
       .clk           (lane_clk),
       .reset_active  (reset_active),
+      .test_enable   (test_enable),
       .clear         (b_take),
       .head_row      (head_row),
       .head_column   (head_column),
