@@ -145,3 +145,114 @@ assertion or flow run that shows it. Bench runs are named as in
        stalled lane.
      - the ECO revision's ``rotation`` case, event 0, after run
        ``dense_conflicts`` (``+then=rotation``); ``model/check_model.py``
+
+Clock gating of the register banks
+----------------------------------
+
+Release 1.2 gates the register banks word by word (:doc:`spec`, Clock
+gating). The change to the clock structure was reviewed in the same way, from
+the requirements and the plan alone, before the layout was rebuilt. The
+review worked the enable timing at SS, the event boundary, each reset alone,
+scan shift and capture, and the ECO's pointer flops through the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CG-1
+     - A word gate behind a unit gate sees no edge when its enable rises
+       while the unit gate is closed. The residual buffer's gates sit behind
+       the output stage's gate, so a readout in a cycle when that gate is
+       shut would leave the previous event's residuals in place.
+     - serious
+     - Stated as a rule in the plan: each word enable is one of the write
+       conditions that the unit's gated clock already served in release 1.1,
+       and every unit enable contains them (the output stage's enable ORs in
+       ``ro_valid``, the strip gate opens with ``event_start``, the lane
+       gate with the update's start).
+     - every bench run on RTL and on both final netlists, ``workload``
+       back to back; the per-word assertions
+   * - CG-2
+     - A write condition with 70 ps of slack at a hold multiplexer loses the
+       gate's earlier clock and its setup as an enable, and can end about
+       40 ps short.
+     - moderate
+     - The sort's key enables take a superset of its writes from registers,
+       not the placement logic. Every enable is a timed endpoint with no
+       exception, and the worst enable slack of each bank is read from the
+       routed database.
+     - sign-off ``slack`` at SS; enable slack by bank in
+       ``runs/release-1.2.rst``
+   * - CG-3
+     - Balancing through two levels of gates was claimed, not measured. A
+       late gated branch would cost the single-cycle loop or hold at FF.
+     - moderate
+     - The clock report gives latency and skew for ungated flops, flops
+       behind one gate, flops behind two and the gates' own pins, at both
+       corners.
+     - ``make clock-report``; sign-off ``clocks`` and ``slack`` (hold at FF
+       in both modes)
+   * - CG-4
+     - The ECO's pointer flops could land on a word gate's leaf, closed in a
+       cycle in which the pointer must move or clear, and the bias would stay.
+     - serious
+     - The pointer is clocked by the issue stage's own clock, the lane gate,
+       which is open in the update's start cycle and in every loop cycle. The
+       ECO script walks only the buffers below that gate to find a leaf, so
+       no word gate's leaf can be chosen.
+     - sign-off ``equiv`` and ``frozen`` on the ECO revision; the ECO's
+       ``rotation`` run on its final netlist
+   * - CG-5
+     - The estimate left out the gates' own power, the tree to the gates and
+       the enable logic, and activity from a simulation without the gated
+       nets would hide the saving.
+     - moderate
+     - Sign-off's power reads the activity of every pin from the workload
+       run on the final netlist (100% of pins annotated), so the gated nets
+       carry their own rates. The estimate is compared with the measured
+       groups.
+     - sign-off ``power``, ``runs/release-1.2.rst``
+   * - CG-6
+     - The size section spoke of inferred gates while the gating section
+       said none are inferred, and inferred gates need not take ``scan_en``.
+     - moderate
+     - Synthesis infers no gate. Every gate is instantiated through the
+       wrapper with its test enable on ``scan_en``; the size and
+       utilization are restated for release 1.2.
+     - synthesis report (488 gates); ``make scan-shift`` through every chain
+   * - CG-7
+     - In a zero-delay simulation a gated clock rises a delta after the root
+       clock, and a flop behind it could take the new value of an ungated
+       source.
+     - moderate
+     - The gated clock is formed combinationally from the root clock in the
+       cell's model, so every edge comes before any flop updates. The
+       sign-off netlist simulation instantiates the kit cell.
+     - every bench run on RTL and sign-off ``gatesim`` on both netlists
+   * - CG-8
+     - A decode queue without a start term could carry words of a capped
+       event into the next.
+     - minor
+     - None needed. The queue's word and pair counts take the start clear on
+       the lane clock, so stale words are never valid.
+     - runs ``dense_conflicts``, ``edges`` and ``workload``, whose events
+       end with pairs unreached and are followed by more events
+   * - CG-9
+     - The wrapper opens the macro port gates in reset and in shift, so the
+       ports are clocked with unknown address and data then.
+     - minor
+     - Accepted as in release 1.1. Every memory word is written before it is
+       read in each event.
+     - four-state reset simulation; bench runs ``reset_core``
+   * - CG-10
+     - ``scan_en`` and ``scan_mode`` have no budget in the functional mode,
+       and an unknown ``scan_en`` would make every gated clock unknown.
+     - minor
+     - Both are held at 0 by case analysis in the functional constraints, as
+       they were, and the testbench drives them low.
+     - sign-off ``sdc`` and ``constrained``; four-state reset simulation

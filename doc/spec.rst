@@ -438,11 +438,98 @@ It changes no setting and no counter, and the core keeps running.
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates switch off the distance and sort units outside stage A, the lanes
-outside the loop, the output stage when idle, and each macro port when its
-enable is low. Every gate is a kit clock-gating cell behind a wrapper, with its
-test enable on ``scan_en``. The wrapper ORs the synchronized reset into the
-enable, so every gated flop sees clock edges while reset is held.
+Every gate is a kit clock-gating cell (``ICGx1``) written in the RTL behind
+the wrapper ``ocs_clock_gate``, with its test enable on ``scan_en``. The
+wrapper ORs the synchronized reset into the enable, so every gated flop sees
+clock edges while reset is held, and ``scan_en`` opens every gate for shift.
+Synthesis keeps the gates as written and infers none.
+
+Unit gates switch off the distance and sort units of a strip outside its part
+of stage A, the lanes and the decode outside stage B, the output stage when
+idle, and each macro port when its enable is low.
+
+Inside the units the storage is gated by word, one gate for each group of
+flops that is written together. A gated word loads on every edge that its gate
+passes, so it needs no hold multiplexer where the enable is the write
+condition itself. Release 1.1 clocked these banks on every cycle while they
+held, and they took most of the block's sequential and clock power (see
+*Power* below). Release 1.2 adds the gates in the table, about 460 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 52
+
+   * - bank
+     - gates
+     - flops a gate
+     - enable
+   * - strip arrays (intake), one record slot
+     - 128
+     - 54
+     - the slot is written: a stored candidate word whose strip and index
+       decode to the slot. The cell word of the other half keeps its value
+       through its multiplexer.
+   * - sort, one key (bin and class) of a strip
+     - 4 × 32
+     - 72
+     - the event starts, a scored lane of the count pass or a pending pair of
+       the place pass carries the key, the setup step covers it, or its
+       staging word is full. The staging fields and key counters keep their
+       multiplexers.
+   * - residual buffer, one particle index of four strips
+     - 32
+     - 64
+     - a readout word of that index arrives
+   * - output queue, one entry
+     - 8
+     - 65
+     - a word is pushed into the entry
+   * - decode word queue, one word of a strip
+     - 4 × 4
+     - 64
+     - a word is written into that place, shifted into it, or (head word) a
+       field is taken from it
+   * - ghost valid bits, one row of a bank
+     - 4 × 32
+     - 8
+     - the update clears the bits, or an issued pair sets a bit in the row
+   * - ghost start values, one band of one half
+     - 16
+     - 16
+     - the half is cleared or the band's value is computed
+
+Each enable is formed in the cycle of the write from registered signals
+through a decoder or a short compare, so that it reaches the gate within the
+period at SS although the gate's clock arrives earlier than its flops' clock.
+The write conditions that they replace had at least 70 ps of setup slack at SS
+in release 1.1, and the enables avoid the deep part of the sort's placement
+logic by taking a superset of its writes: every key with a pending pair, not
+only the fields that take one. The reset term and ``scan_en`` fan out to
+every gate through buffer trees. Gate enables are timed like any other
+endpoint, with no exception.
+
+The per-word gates of the sort, the residual buffer, the output queue, the
+decode and the ghost banks sit behind their unit gate, so their flops see
+edges only when both are open. Only control and valid flops, the pipelines
+between the units, the lanes' result stages and the register port stay on
+ungated branches.
+Power
+~~~~~
+
+Release 1.1 read 91.9 mW in sign-off's power check, on the ``workload`` run at
+TT with the limits' fixed macro estimates (24.0 mW) included. Its groups were
+54.4 mW in the macros, 22.7 mW in sequential cells, 10.9 mW in the clock tree
+and 3.9 mW in combinational cells. Each of the 25,600 flops costs about
+0.9 µW on every edge it sees, whether it loads or not, and the clock tree
+drives every one of them. The banks gated above took 18.0 mW of the
+sequential group (``runs/release-1.2.rst`` has the table by unit and by bank).
+
+We expect the gated banks to keep about 1.5 mW for the edges they still see,
+and the new gates to add about 0.3 mW. The clock tree then drives about 5,100
+sinks in place of 25,600, and we expect it to fall to about 4 mW. That gives
+about 10.5 mW for the sequential and clock groups together, against 33.6 mW,
+and about 69 mW in all. The macros are unchanged, because their ports were
+gated already.
 
 Scan
 ~~~~
@@ -488,6 +575,13 @@ south-east corner, computed by the floorplan script from the synthesized area.
   sized from their pin count.
 - Power: M1 rails, M5 and M6 straps, M7 straps as the block's supply pins,
   nothing above M7. M5 straps cross the macros to reach their M4 pins.
+- Clock tree: ``clk`` enters at mid-height on the west edge and its tree
+  drives the ungated flops, the unit gates, the word gates of the intake and
+  the density intake, and the macro branches. Each word gate is placed by the
+  placer among its own flops, because its output net is their only clock, and
+  the tree builder gives a gated net more than about 20 sinks a buffer of its
+  own. The tree is balanced through the gates, so that a gated flop and an
+  ungated one see the edge within the skew of the tree.
 
 Keep-out
 ~~~~~~~~

@@ -213,21 +213,37 @@ module ocs_cand_intake
     slot_write[word_strip][strip_index] = store;
   end
 
-  logic [9:0]  offset_array [STRIPS][STRIP_SLOTS];
-  logic [13:0] cell_array   [2][STRIPS][STRIP_SLOTS];
-  logic [15:0] pt_array     [STRIPS][STRIP_SLOTS];
+  // Lint counts the gated clock of each word as a separate driver. The arrays are packed, so that they
+  // stay flops and are not read as a memory with a write port on each slot's clock.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [STRIPS-1:0][STRIP_SLOTS-1:0][9:0]       offset_array;
+  logic [1:0][STRIPS-1:0][STRIP_SLOTS-1:0][13:0] cell_array;
+  logic [STRIPS-1:0][STRIP_SLOTS-1:0][15:0]      pt_array;
+  /* verilator lint_on MULTIDRIVEN */
 
-  always_ff @(posedge clk) begin
-    for (int strip = 0; strip < STRIPS; strip++) begin
-      for (int slot = 0; slot < STRIP_SLOTS; slot++) begin
-        if (slot_write[strip][slot]) begin
-          offset_array[strip][slot] <= {eta_offset, phi_offset};
-          pt_array[strip][slot] <= word_pt;
-        end
-        if (slot_write[strip][slot] && !event_half) begin
+  // One clock gate per record slot
+  for (genvar strip = 0; strip < STRIPS; strip++) begin : g_strip
+    for (genvar slot = 0; slot < STRIP_SLOTS; slot++) begin : g_slot
+      logic slot_enable;
+      logic slot_clk;
+
+      assign slot_enable = slot_write[strip][slot];
+
+      ocs_clock_gate u_gate (
+        .clk          (clk),
+        .enable       (slot_enable),
+        .reset_active (reset_active),
+        .test_enable  (test_enable),
+        .gated_clk    (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        offset_array[strip][slot] <= {eta_offset, phi_offset};
+        pt_array[strip][slot] <= word_pt;
+        if (!event_half) begin
           cell_array[0][strip][slot] <= cell_word;
         end
-        if (slot_write[strip][slot] && event_half) begin
+        if (event_half) begin
           cell_array[1][strip][slot] <= cell_word;
         end
       end

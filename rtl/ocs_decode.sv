@@ -62,7 +62,10 @@ module ocs_decode
   // WORD QUEUE
   // The head word is shifted down by one field after each extraction, so the
   // next pair is always in [9:0] and the word ends when [19] is clear.
+  // Lint counts the gated clock of each word as a separate driver.
+  /* verilator lint_off MULTIDRIVEN */
   logic [WORD_DEPTH-1:0][63:0] word_queue;
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0] pair_count;
   logic       x_valid;
   logic       c_valid;
@@ -92,14 +95,34 @@ module ocs_decode
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < WORD_DEPTH; i++) begin
-      if (push_word && (word_slot == 3'(i))) begin
+  // One clock gate per word
+  for (genvar i = 0; i < WORD_DEPTH; i++) begin : g_word
+    logic load;
+    logic shift;
+    logic field_shift;
+    logic word_enable;
+    logic word_clk;
+
+    assign load = push_word && (word_slot == 3'(i));
+    assign shift = pop_word && (3'(i + 1) < word_count);
+    assign field_shift = (i == 0) && extract && !last_field;
+    assign word_enable = load || shift || field_shift;
+
+    ocs_clock_gate u_gate (
+      .clk          (clk),
+      .enable       (word_enable),
+      .reset_active (reset_active),
+      .test_enable  (test_enable),
+      .gated_clk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (load) begin
         word_queue[i] <= pm_read_data;
-      end else if (pop_word && (3'(i + 1) < word_count)) begin
+      end else if (shift) begin
         word_queue[i] <= word_queue[(i + 1) % WORD_DEPTH];
-      end else if (i == 0 && extract && !last_field) begin
-        word_queue[0][59:0] <= {10'b0, word_queue[0][59:10]};
+      end else if (field_shift) begin
+        word_queue[i][59:0] <= {10'b0, word_queue[i][59:10]};
       end
     end
   end

@@ -41,7 +41,10 @@ module ocs_ghost_bank
   endfunction
 
   // VALID BITS, index row * 8 + column[2:0]
+  // Lint counts the gated clock of each word as a separate driver.
+  /* verilator lint_off MULTIDRIVEN */
   logic [255:0] touched;
+  /* verilator lint_on MULTIDRIVEN */
   logic [255:0] touched_set;
 
   always_comb begin
@@ -53,12 +56,49 @@ module ocs_ghost_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset_active || clear) begin
-      touched <= '0;
-    end else begin
-      touched <= touched | touched_set;
+  // The row enables are decoded from the issue rows alone, which keeps the column decode off the gate enables.
+  logic [31:0] row_set;
+
+  always_comb begin
+    row_set = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (reaches(s) && issue_valid[s] && (issue_column[s][4:3] == BANK_NUMBER)) begin
+        row_set[issue_row[s]] = 1'b1;
+      end
     end
+  end
+
+  // One clock gate per row of eight bits
+  for (genvar row = 0; row < 32; row++) begin : g_row
+    logic row_enable;
+    logic row_clk;
+
+    assign row_enable = clear || row_set[row];
+
+    ocs_clock_gate u_gate (
+      .clk          (clk),
+      .enable       (row_enable),
+      .reset_active (reset_active),
+      .test_enable  (test_enable),
+      .gated_clk    (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (reset_active || clear) begin
+        touched[8 * row +: 8] <= '0;
+      end else begin
+        touched[8 * row +: 8] <= touched[8 * row +: 8] | touched_set[8 * row +: 8];
+      end
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (!reset_active) begin
+        assert (row_enable || !(clear || (touched_set[8 * row +: 8] != 8'd0)))
+          else $error("ghost valid row %0d of bank %0d written while its clock gate is closed", row, BANK);
+      end
+    end
+`endif
   end
 
   always_comb begin

@@ -93,8 +93,12 @@ module ocs_output
   logic                   finish_push;
 
   // OUTPUT QUEUE
-  logic [63:0]            queue_data_q [QUEUE_DEPTH];
+  // Lint counts the gated clock of each word as a separate driver. The arrays are packed, so that they
+  // stay flops and are not read as a memory with a write port on each word's clock.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [QUEUE_DEPTH-1:0][63:0] queue_data_q;
   logic [QUEUE_DEPTH-1:0] queue_last_q;
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]             queue_write_q;
   logic [2:0]             queue_read_q;
   logic [3:0]             queue_count_q;
@@ -111,7 +115,9 @@ module ocs_output
   logic                   event_out_pulse_q;
 
   // RESIDUAL BUFFER
-  logic [15:0]            buffer_q [STRIPS][STRIP_SLOTS];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [STRIPS-1:0][STRIP_SLOTS-1:0][15:0] buffer_q;
+  /* verilator lint_on MULTIDRIVEN */
 
   // STAGE CLOCK GATE
   assign c_busy = event_ready_q | (phase_q != IDLE) | (queue_count_q != 4'd0) | out_tvalid_q;
@@ -125,11 +131,35 @@ module ocs_output
     .gated_clk    (stage_clk)
   );
 
+`ifndef SYNTHESIS
+  // The buffer and queue words have gates of their own behind the stage gate, which must be open too.
+  always_ff @(posedge clk) begin
+    if (!reset_active) begin
+      assert (stage_enable || !(ro_valid || queue_push))
+        else $error("residual buffer or output queue written while the stage clock is off");
+    end
+  end
+`endif
+
   // RESIDUAL BUFFER WRITE
-  always_ff @(posedge stage_clk) begin
-    if (ro_valid) begin
+  // One clock gate per particle index, across the four strips
+  for (genvar index = 0; index < STRIP_SLOTS; index++) begin : g_buffer
+    logic buffer_enable;
+    logic buffer_clk;
+
+    assign buffer_enable = ro_valid && (ro_index == 5'(index));
+
+    ocs_clock_gate u_gate (
+      .clk          (stage_clk),
+      .enable       (buffer_enable),
+      .reset_active (reset_active),
+      .test_enable  (test_enable),
+      .gated_clk    (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
       for (int s = 0; s < STRIPS; s++) begin
-        buffer_q[s][ro_index] <= ro_value[s];
+        buffer_q[s][index] <= ro_value[s];
       end
     end
   end
@@ -325,10 +355,24 @@ module ocs_output
   assign queue_push_word = held_valid_q ? held_q : 64'd0;
   assign queue_pop = (queue_count_q != 4'd0) & (!out_tvalid_q | out_tready);
 
-  always_ff @(posedge stage_clk) begin
-    if (queue_push) begin
-      queue_data_q[queue_write_q] <= queue_push_word;
-      queue_last_q[queue_write_q] <= finish_push;
+  // One clock gate per queue entry
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = queue_push && (queue_write_q == 3'(entry));
+
+    ocs_clock_gate u_gate (
+      .clk          (stage_clk),
+      .enable       (entry_enable),
+      .reset_active (reset_active),
+      .test_enable  (test_enable),
+      .gated_clk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_data_q[entry] <= queue_push_word;
+      queue_last_q[entry] <= finish_push;
     end
   end
 

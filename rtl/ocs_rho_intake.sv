@@ -16,7 +16,10 @@ module ocs_rho_intake
   input  logic                           b_loop_done,
   input  logic                           b_loop_half,
   output logic                           set_closed,       // pulse, a set closed and its start values are written
+  // Lint counts the gated clock of each word as a separate driver.
+  /* verilator lint_off MULTIDRIVEN */
   output logic [1:0][BANDS-1:0][15:0]    start_value,
+  /* verilator lint_on MULTIDRIVEN */
 
   // REGISTERS
   output logic                           rho_synced,
@@ -228,13 +231,31 @@ module ocs_rho_intake
     clear_half <= open_half;
   end
 
-  always_ff @(posedge clk) begin
-    for (int half = 0; half < 2; half++) begin
-      for (int band_index = 0; band_index < BANDS; band_index++) begin
-        if (clear_valid && clear_half == half[0]) begin
+  // One clock gate per half and band
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    for (genvar band_index = 0; band_index < BANDS; band_index++) begin : g_band
+      logic clear_write;
+      logic result_write;
+      logic start_enable;
+      logic start_clk;
+
+      assign clear_write = clear_valid && (clear_half == 1'(half));
+      assign result_write = result_valid && result_tag[5] && (result_tag[3] == 1'(half))
+                         && (result_tag[2:0] == 3'(band_index));
+      assign start_enable = clear_write || result_write;
+
+      ocs_clock_gate u_gate (
+        .clk          (clk),
+        .enable       (start_enable),
+        .reset_active (reset_active),
+        .test_enable  (test_enable),
+        .gated_clk    (start_clk)
+      );
+
+      always_ff @(posedge start_clk) begin
+        if (clear_write) begin
           start_value[half][band_index] <= 16'd0;
-        end else if (result_valid && result_tag[5] && result_tag[3] == half[0]
-                     && result_tag[2:0] == band_index[2:0]) begin
+        end else if (result_write) begin
           start_value[half][band_index] <= result_value;
         end
       end

@@ -51,17 +51,24 @@ module ocs_sort
 
   // KEY STATE
   // During the count pass end_word and end_field hold the key's pair count as 6 * word + field.
-  logic [5:0]      word_pointer [KEYS];
-  logic [2:0]      fill         [KEYS];                      // next field of the current word
-  logic [5:0]      end_word     [KEYS];                      // slot just past the key's last pair
-  logic [2:0]      end_field    [KEYS];
+  // Every key writes only its own elements, on its own gated clock. The linter checks drivers by whole array.
+  // The arrays are packed, so that synthesis and the provers keep them as flops and do not read them as a
+  // memory with a write port on each key's clock.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [KEYS-1:0][5:0] word_pointer;
+  logic [KEYS-1:0][2:0] fill;                                // next field of the current word
+  logic [KEYS-1:0][5:0] end_word;                            // slot just past the key's last pair
+  logic [KEYS-1:0][2:0] end_field;
+  /* verilator lint_on MULTIDRIVEN */
   logic [KEYS-1:0] full;                                     // word complete, waiting for the write port
   logic [BINS-1:0] cross_present;
 
   // STAGING WORDS, {particle index, position code} per field
   // The position is kept as its group and lane, so a field needs no adder, and the write turns it back into 0 to 8.
-  logic [4:0] staging_index [KEYS][FIELDS];
-  logic [3:0] staging_code  [KEYS][FIELDS];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [KEYS-1:0][FIELDS-1:0][4:0] staging_index;
+  logic [KEYS-1:0][FIELDS-1:0][3:0] staging_code;
+  /* verilator lint_on MULTIDRIVEN */
 
   // COUNT PASS
   logic [KEYS-1:0][2:0] group_count;
@@ -297,38 +304,6 @@ module ocs_sort
     end
   end
 
-  // KEY STATE UPDATE
-  always_ff @(posedge clk) begin
-    for (int key = 0; key < KEYS; key++) begin
-      if (event_start) begin
-        end_word[key] <= '0;
-        end_field[key] <= '0;
-      end else if (phase == SORT_COUNT && group_valid) begin
-        if (count_total[key] >= 4'd6) begin
-          end_word[key] <= end_word[key] + 6'd1;
-          end_field[key] <= 3'(count_total[key] - 4'd6);
-        end else begin
-          end_field[key] <= 3'(count_total[key]);
-        end
-      end else if (phase == SORT_SETUP && key[4:2] == 3'(setup_step)) begin
-        end_word[key] <= setup_end_word[key / 2 % 2][key % 2];
-        end_field[key] <= setup_end_field[key / 2 % 2][key % 2];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int key = 0; key < KEYS; key++) begin
-      if (phase == SORT_SETUP && key[4:2] == 3'(setup_step)) begin
-        word_pointer[key] <= setup_pointer[key / 2 % 2][key % 2];
-        fill[key] <= setup_fill[key / 2 % 2][key % 2];
-      end else if (phase == SORT_PLACE) begin
-        word_pointer[key] <= word_pointer[key] + 6'(drained[key]);
-        fill[key] <= (drained[key] ? 3'd0 : fill[key]) + taken[key];
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (phase == SORT_SETUP) begin
       for (int part = 0; part < 2; part++) begin
@@ -364,8 +339,70 @@ module ocs_sort
     end
   end
 
-  always_ff @(posedge clk) begin
+  // KEY CLOCK GATES
+  // The enable is built from registers through short logic and is wider than the real write condition, because
+  // room, taken and accept settle too late in the cycle for the gate.
+  logic [KEYS-1:0] key_scored;                               // a valid lane of the group carries the key
+  logic [KEYS-1:0] key_pending;                              // a pending pair carries the key
+  logic [KEYS-1:0] key_enable;
+
+  always_comb begin
     for (int key = 0; key < KEYS; key++) begin
+      key_scored[key] = 1'b0;
+      key_pending[key] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        key_scored[key] |= lane_valid[lane] && lane_key[lane] == 5'(key);
+        key_pending[key] |= pending[lane] && place_key[lane] == 5'(key);
+      end
+      key_enable[key] = event_start
+                        | (phase == SORT_COUNT && group_valid && key_scored[key])
+                        | (phase == SORT_SETUP && 3'(key / 4) == setup_step)
+                        | (phase == SORT_PLACE && (full[key] || key_pending[key]));
+    end
+  end
+
+  for (genvar key = 0; key < KEYS; key++) begin : g_key
+    logic key_clk;
+
+    ocs_clock_gate u_gate (
+      .clk          (clk),
+      .enable       (key_enable[key]),
+      .reset_active (reset_active),
+      .test_enable  (test_enable),
+      .gated_clk    (key_clk)
+    );
+
+    // Pair count, then bounds
+    always_ff @(posedge key_clk) begin
+      if (event_start) begin
+        end_word[key] <= '0;
+        end_field[key] <= '0;
+      end else if (phase == SORT_COUNT && group_valid) begin
+        if (count_total[key] >= 4'd6) begin
+          end_word[key] <= end_word[key] + 6'd1;
+          end_field[key] <= 3'(count_total[key] - 4'd6);
+        end else begin
+          end_field[key] <= 3'(count_total[key]);
+        end
+      end else if (phase == SORT_SETUP && 3'(key / 4) == setup_step) begin
+        end_word[key] <= setup_end_word[key / 2 % 2][key % 2];
+        end_field[key] <= setup_end_field[key / 2 % 2][key % 2];
+      end
+    end
+
+    // Current word and field
+    always_ff @(posedge key_clk) begin
+      if (phase == SORT_SETUP && 3'(key / 4) == setup_step) begin
+        word_pointer[key] <= setup_pointer[key / 2 % 2][key % 2];
+        fill[key] <= setup_fill[key / 2 % 2][key % 2];
+      end else if (phase == SORT_PLACE) begin
+        word_pointer[key] <= word_pointer[key] + 6'(drained[key]);
+        fill[key] <= (drained[key] ? 3'd0 : fill[key]) + taken[key];
+      end
+    end
+
+    // Staging word
+    always_ff @(posedge key_clk) begin
       for (int slot = 0; slot < FIELDS; slot++) begin
         if (staging_write[key][slot]) begin
           staging_index[key][slot] <= place_index;
@@ -539,6 +576,31 @@ module ocs_sort
       if (place_finished) begin
         assert (pairs_written == WINDOW * int'(particle_count))
           else $error("%0d pairs written for %0d particles", pairs_written, particle_count);
+      end
+    end
+  end
+
+  // KEY GATE CHECKS
+  // With its gate closed, no branch of a key's update may change its state or write its staging word.
+  always_ff @(posedge clk) begin
+    if (!reset_active) begin
+      for (int key = 0; key < KEYS; key++) begin
+        if (!key_enable[key]) begin
+          if (phase == SORT_COUNT && group_valid) begin
+            assert (count_total[key] < 4'd6 && 3'(count_total[key]) == end_field[key])
+              else $error("pair count of key %0d changed while its clock gate is closed", key);
+          end
+          if (phase == SORT_SETUP) begin
+            assert (3'(key / 4) != setup_step)
+              else $error("bounds of key %0d set up while its clock gate is closed", key);
+          end
+          if (phase == SORT_PLACE) begin
+            assert (!drained[key] && taken[key] == 3'd0)
+              else $error("word pointer or fill of key %0d changed while its clock gate is closed", key);
+          end
+          assert (staging_write[key] == '0)
+            else $error("staging word %0d written while its clock gate is closed", key);
+        end
       end
     end
   end
