@@ -187,7 +187,7 @@ floorplan-check-place: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/6_place.odb
 # The check must fail on a macro turned R180 and on a pin moved to the wrong edge.
 floorplan-check-bad: $(FLOW_BUILD)/5_stitch.odb
 	mkdir -p $(FLOW_BUILD)/bad
-	for kind in macro_r180 pin_side; do \
+	for kind in macro_r180 pin_side outline; do \
 	  python3 scripts/floorplan_check.py --make-bad $$kind $(FLOW_BUILD)/5_stitch.def $(FLOW_BUILD)/bad/$$kind.def || exit 1; \
 	  if $(FLOORPLAN_CHECK) --placed $(FLOW_BUILD)/bad/$$kind.def > $(FLOW_BUILD)/bad/$$kind.log; then \
 	    echo "floorplan check passed the bad input $$kind"; exit 1; \

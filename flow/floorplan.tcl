@@ -25,11 +25,12 @@ proc units {value} {
 }
 
 # OUTLINE
-# The core holds the synthesized cells and macros at the planned utilization, counted without the
-# keep-out at its south-east corner, which the top level fills with its process and voltage monitor.
-# The die is the 1.5:1 outline; the core sits 2.16 um inside it, one macro grid step, so that the
-# rails end short of the die edge and only the M7 straps become supply pins.
-set utilization 0.53
+# The outline was computed at RTL freeze from the first synthesis, so that the core held its cells
+# and macros at 53% utilization, counted without the keep-out at its south-east corner, which the
+# top level fills with its process and voltage monitor. It is kept since: 620 rows of the die,
+# 251.1 x 167.4 um, 1.5:1. The core sits 2.16 um inside it, one macro grid step, so that the rails
+# end short of the die edge and only the M7 straps become supply pins.
+set die_rows 620
 set aspect 1.5
 set keepout 15.0
 set margin 2.16
@@ -45,7 +46,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization + $keepout * $keepout}]
 
 foreach lib [$db getLibs] {
   set found [$lib findSite $site]
@@ -55,10 +55,8 @@ foreach lib [$db getLibs] {
   }
 }
 
-# Core height h solves (1.5 (h + 2m) - 2m) h = area. An even row count of the die makes its width a
-# whole number of sites (7.5 a row), so the die's aspect is exact.
-set core_height [expr {(-$margin + sqrt($margin * $margin + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-set die_rows [expr {2 * round(($core_height + 2.0 * $margin) / $row_height / 2.0)}]
+# An even row count of the die makes its width a whole number of sites (7.5 a row), so the die's
+# aspect is exact.
 set die_height [expr {$die_rows * $row_height}]
 set die_width [expr {$aspect * $die_height}]
 set width [expr {$die_width - 2.0 * $margin}]

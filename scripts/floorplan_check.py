@@ -6,10 +6,14 @@ import sys
 from collections import defaultdict
 
 # TARGETS
+# The outline was sized at RTL freeze for 53% and is kept. Clock gating of the register banks took
+# the hold multiplexers out of the gated words later, so utilization may fall below 53% in that
+# outline, but never rise above it by more than the rounding of the outline to an even number of
+# rows (about 0.3 points).
 UTILIZATION = 0.53
-# The outline is rounded to an even number of rows, which moves utilization by about 0.3 points at
-# this size; a larger gap means that the outline no longer follows the netlist it was computed from.
 UTILIZATION_TOLERANCE = 0.01
+DIE = (251.1, 167.4)
+DIE_TOLERANCE = 0.001
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.002
 KEEPOUT = 15.0
@@ -158,6 +162,8 @@ def check_outline(check, layout, library):
     left, bottom, right, top = layout.die
     aspect = (right - left) / (top - bottom)
     check.expect(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "aspect %.4f, target %.2f" % (aspect, ASPECT))
+    check.expect(abs(right - left - DIE[0]) <= DIE_TOLERANCE and abs(top - bottom - DIE[1]) <= DIE_TOLERANCE,
+                 "outline %.3f x %.3f um, frozen at %.1f x %.1f um" % (right - left, top - bottom, *DIE))
     check.notes.append("outline %.3f x %.3f um, aspect %.4f" % (right - left, top - bottom, aspect))
     left, bottom, right, top = layout.core
     width = right - left
@@ -446,6 +452,11 @@ def make_bad(kind, source, target):
     elif kind == "pin_side":
         text, count = re.subn(r"(- cand_tvalid .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \))",
                               lambda match: "%s%s %s%s" % (match.group(1), 60000, 42, match.group(4)), text, count=1, flags=re.S)
+    elif kind == "outline":
+        # The die one micron wider than the frozen outline, at 2,000 units a micron or more.
+        text, count = re.subn(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                              lambda match: "DIEAREA ( %s %s ) ( %d %s )" % (match.group(1), match.group(2), int(match.group(3)) + int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1)), match.group(4)),
+                              text, count=1)
     elif kind == "keepout_wire":
         # An M4 wire of the first routed net runs west to east across the keep-out square.
         die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
@@ -483,8 +494,8 @@ def main():
     if arguments.floorplan:
         layout = Layout(arguments.floorplan)
         utilization = check_outline(check, layout, library)
-        check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                     "floorplan utilization %.2f%%, target %.0f%% +- %.0f" % (100 * utilization, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
+        check.expect(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+                     "floorplan utilization %.2f%%, at most %.0f%% + %.0f in the frozen outline" % (100 * utilization, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
         check_macros(check, layout, library)
         check_keepout(check, layout, library)
     if arguments.placed:
