@@ -207,7 +207,7 @@ report_scenes $report_dir/7_cts.tree_timing.rpt
 # covers what routing and extraction take from the estimates here, and the few picoseconds that
 # flat timing at the top reads worse than the block alone.
 set hold_margin 10
-repair_design
+repair_design -slew_margin 12
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 global_connect

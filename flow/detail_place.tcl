@@ -12,7 +12,7 @@ buffer_ports
 # REPAIR
 # scan_en is under case analysis in this mode, so its tree is only built with -case_ports.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin 12
 global_connect
 
 # LEGALIZATION

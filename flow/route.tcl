@@ -19,13 +19,16 @@ set hold_margin 10
 estimate_parasitics -global_routing
 report_scenes $report_dir/8_route.global_timing.rpt
 global_route -start_incremental
-repair_design
+# The block keeps its slews at 0.29 ns or less at SS, under the kit's 0.32 ns, so that the chip
+# has some margin at its boundary. 12% of the limit leaves 0.28 ns here, because sign-off's
+# extraction read a few picoseconds more than the router's.
+repair_design -slew_margin 12
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 # Hold repair does not keep to the slew limit: one BUFx2 that it put on the net to 17 write-mask
 # pins of a particle memory gave 0.53 ns at SS against the 0.32 ns limit. The design rules are
 # repaired once more after it.
-repair_design
+repair_design -slew_margin 12
 
 # AO332x1 has eight inputs in a cell of five sites, and where two of them stood side by side with
 # other dense cells the router was left without tracks to reach their pins. A free site on each
