@@ -65,6 +65,36 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# GATES
+# A flop is gated when the way back from its clock pin through the tree's buffers meets a clock
+# gate. The count of gates on that way is kept, so nested gates show.
+proc net_gates {net} {
+  global gate_depth
+  set name [$net getName]
+  if {[info exists gate_depth($name)]} {
+    return $gate_depth($name)
+  }
+  set depth 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set depth [expr {1 + [net_gates [[$inst findITerm CLK] getNet]]}]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set depth [net_gates [[$inst findITerm A] getNet]]
+    }
+  }
+  set gate_depth($name) $depth
+  return $depth
+}
+
+proc gates_of {pin} {
+  set inst [sta::sta_to_db_inst [get_property $pin instance]]
+  set term [$inst findITerm [get_property [get_property $pin liberty_port] name]]
+  net_gates [$term getNet]
+}
+
 # REPORT
 set report [open $::env(REPORT) w]
 puts $report "Late arrival of the rising edge, ps, parasitics $::env(PARASITICS)."
@@ -95,6 +125,31 @@ foreach clock {clk reg_clk} {
     lassign [statistics $values] least mean most
     dict set means $corner $mean
     puts $report [format "%-8s %7d %8.1f %8.1f %8.1f %8.1f" $corner [llength $values] $least $mean $most [expr {$most - $least}]]
+  }
+  set gate_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [get_pins [$inst getName]/CLK]
+    if {$clock in [lmap found [get_property $pin clocks] { get_name $found }]} {
+      lappend gate_pins $pin
+    }
+  }
+  set groups [dict create ungated {} "behind one gate" {} "behind two gates" {}]
+  foreach pin $flops {
+    set depth [gates_of $pin]
+    set key [lindex {ungated "behind one gate" "behind two gates"} [expr {min($depth, 2)}]]
+    dict lappend groups $key $pin
+  }
+  dict set groups "gate clock pins" $gate_pins
+  puts $report ""
+  puts $report "clock $clock by branch, [llength $gate_pins] clock gates"
+  puts $report [format "%-18s %-8s %7s %8s %8s %8s %8s" branch corner pins min mean max skew]
+  dict for {key pins} $groups {
+    if {[llength $pins] == 0} continue
+    foreach corner [dict keys $corners] {
+      lassign [statistics [lmap pin $pins { arrival $pin $clock $corner }]] least mean most
+      puts $report [format "%-18s %-8s %7d %8.1f %8.1f %8.1f %8.1f" $key $corner [llength $pins] $least $mean $most [expr {$most - $least}]]
+    }
   }
   if {[llength $macros]} {
     puts $report ""
