@@ -7,6 +7,13 @@ synth = "build/flow/synth/onega_cs.v"
 def = "build/flow/final/onega_cs.def"
 gds = "build/flow/final/onega_cs.gds"
 
+# POWER
+# Sign-off's power on the workload run at TT, with the specification's macro estimates, after the
+# register banks were clock gated (91.9 mW before).
+[[goal]]
+figure = "power_mw"
+max = 75
+
 # MODES
 [[mode]]
 name = "func"

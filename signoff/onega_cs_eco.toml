@@ -29,6 +29,13 @@ figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 300
 
+# POWER
+# Sign-off's power on the workload run at TT, with the specification's macro estimates, after the
+# register banks were clock gated (91.9 mW before).
+[[goal]]
+figure = "power_mw"
+max = 75
+
 # MODES
 [[mode]]
 name = "func"
