@@ -193,6 +193,34 @@ foreach {tap macro_pin} $macro_branches {
 detailed_placement
 estimate_parasitics -placement
 
+# UNLOADED TREE BUFFERS
+# A leaf buffer whose only sink was a macro gate is left without loads once that gate's tap buffer
+# hangs elsewhere. Such a buffer still switches every cycle, so it is taken out, and its driver with
+# it when that is left without loads too.
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr loads }
+      }
+      if {$loads || [llength [$net getBTerms]]} continue
+      if {[$net getSigType] ne "CLOCK"} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set again 1
+    }
+  }
+}
+puts "removed $removed clock buffers without loads"
+
 set hookups [open $report_dir/7_cts.macro_branches.rpt w]
 puts $hookups [format "flops' mean %.1f ps, target %.1f ps (late arrival, slow corner)" [flop_mean clk] $target]
 foreach {tap macro_pin} $macro_branches {
