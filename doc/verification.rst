@@ -247,4 +247,27 @@ Known weaknesses
   bin 12 in strips 0 to 2 and bin 13 in strip 3, cross-bank bins 11 to 13 in
   every strip, cross-bank bin 14 in strips 0, 1 and 3, bin 10 in strips 1 and
   3, and bin 0 in strips 2 and 3 (strip 0 has no cross-bank pair in bin 0).
+- Release 1.2's mutant run g2-mut (seed 0, RTL of ``ee7956a``, locked
+  bench alone): 27 of 30 over all modules and 18 of 20 in control logic
+  caught. The clock gating moved the draw, and five mutants survive: 3 (as
+  above), 18 and 19 (as above), 104 (``~set_half`` stuck at 1 in the density
+  intake's ``open_half``) and 106 (the reset term of strip 2's clock gate
+  inverted, the former 95). The extra bench ``tb/onega_cs_gating_tb.sv``
+  answers four of them (run xb-mut2: 29 of 30 and 20 of 20 with it). It
+  watches every ``ICGx1`` cell and every memory model through ``bind``
+  probes, so no hierarchical path into the design is needed: every gate
+  must pass every edge while ``rst_n`` is low (catches 106), no memory port
+  may be enabled or clocked while the block idles (18, 19), and no gate but
+  the lane and output gates may pass an edge while the output stalls. Its
+  density sets are closed by the next band 0, with expected outputs
+  computed in the bench from the specification (104). Mutant 3 cannot be
+  shown at any input, since strip 2 only ever holds φ cells 16 to 23. The
+  extra bench counts for mutants outside a release only, and each check was
+  seen to fail on a copy with one gate's enable or reset term broken.
+- The strip gates stay open while the block idles with stage A waiting for
+  its first candidate word, because stage A opens the next event as soon as
+  it can (``event_start``). That is about 1.7 mW of idle clocking, not seen
+  in the back-to-back workload that sign-off's power reads. The extra bench
+  allows it in its idle window and checks the strip gates closed while the
+  output stalls.
 - The scan and reset checks use cell functions without delays.

@@ -14,6 +14,14 @@ gds = "build/flow/final/onega_cs.gds"
 figure = "power_mw"
 max = 75
 
+# EXTRA BENCH
+# Clock-gate activity in reset, in an event, while idle and while the output stalls, and density
+# sets closed by band 0. It counts for mutants and coverage outside a release.
+[[extra_bench]]
+top = "onega_cs_gating_tb"
+files = ["tb/onega_cs_gating_tb.sv"]
+plusargs = ["+seed=1"]
+
 # MODES
 [[mode]]
 name = "func"
