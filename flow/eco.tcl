@@ -462,9 +462,11 @@ foreach inst $locked {
   $inst setPlacementStatus LOCKED
 }
 global_route -start_incremental
-# The touched nets read about 10 ps slower once detailed routing has drawn them (a patch path at
-# +2.2 ps on global routes ended at -8.2 ps extracted), so setup is repaired to a margin of 20 ps.
-repair_timing -setup -setup_margin 20
+# Setup is repaired to the limit alone. On release 1.0's base the touched nets read about 10 ps
+# slower once detailed routing had drawn them, and a margin of 20 ps was kept. On the gated base they
+# read better once routed than on global routes (+33.8 ps after repair to the limit), and the
+# margin's buffers took a larger patch past the limit of 300 cells (342).
+repair_timing -setup
 repair_timing -hold -hold_margin 0
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0

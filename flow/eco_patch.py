@@ -20,8 +20,9 @@ on a bank on some patterns.
 With --uniform-checks N, every check also draws N sets that are uniform at every source. Biased
 sets seldom reach a state that needs many fields to hold middling values at once (a strip's read
 address that differs only with several pair counts and queue entries set), which uniform sets do
-reach. An endpoint found wrong there is rewired with the new cone, and a match refuted there is not
-used again, rather than the set joining the patterns; a patch mended so passes only on fresh sets.
+reach. With --refine, a uniform set on which an attempt is found wrong joins the patterns like a
+biased one; without it, an endpoint found wrong there is rewired with the new cone. Either way a
+match that a set refutes is not used again, and the patch must then pass on fresh sets.
 
 Even so, a state that one uniform pattern in 30,000 reaches can pass them all. With --dense N, a
 patch that passes is checked once more, endpoint by endpoint among those the new registers reach:
@@ -975,9 +976,9 @@ def main():
         return [Simulation(new, width, seed) for seed in range(first, first + args.check_seeds)] \
             + [Simulation(new, width, f"u{seed}") for seed in range(first_uniform, first_uniform + args.uniform_checks)]
 
-    # A uniform set that finds an endpoint wrong does not join the patterns, since uniform patterns
-    # would change most matches of the biased ones: the endpoint is rewired instead, and a match
-    # that the set refutes is not used again. A patch mended so is then checked on fresh sets.
+    # With --refine every failing set joins the patterns, uniform ones too. On the gated base, uniform
+    # sets kept out of the patterns left one endpoint wrong on each fresh set for nine attempts, and
+    # rewiring it instead copied a cone of 255 cells; joined, they gave a patch of 111 in three.
     checks_new = check_sets(2, 1)
     blacklist = set()
     forced = set()
@@ -1029,9 +1030,10 @@ def main():
             next_seed += args.check_seeds
             next_uniform += args.uniform_checks
             continue
-        biased = [seed for seed in failing if isinstance(seed, int)]
-        if args.refine and biased:
-            seeds += biased
+        if args.refine and failing:
+            # A refuted match is wrong on some pattern whatever the seeds, so it is never used again.
+            blacklist |= refuted
+            seeds += failing
             new_run = Simulation(new, width, tuple(seeds))
             held_run = Simulation(new, width, tuple(seeds), held={name: 0 for name in new_registers})
             checks_new = check_sets(next_seed, next_uniform)

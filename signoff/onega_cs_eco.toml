@@ -16,12 +16,14 @@ gds = "build/eco/flow/final/onega_cs.gds"
 [frozen]
 start = "build/flow/8_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_update.u_issue.priority_pointer*", "_122349_", "_123087_", "_123107_", "_123119_",
-  "_159046_", "_170425_", "_170429_", "_170434_", "_170436_", "_170437_", "_170438_", "_170439_",
-  "_170440_", "_170441_", "_170442_", "_170443_", "_170444_", "_170445_", "_170446_", "_170447_",
-  "_170448_", "_170449_", "_170450_", "_170451_", "_170452_", "_170453_", "_170454_", "_170455_",
-  "_170457_", "_170458_", "_170459_", "_170460_", "_170461_", "_170462_", "_170463_", "_170464_",
-  "rebuffer454"]
+except = ["u_update.u_issue.priority_pointer*", "_122336_", "_122337_", "_123419_", "_164580_",
+  "_164581_", "_175440_", "_175443_", "_175444_", "_175657_", "_175658_", "_175807_", "_175830_",
+  "_175831_", "_175832_", "_175833_", "_175834_", "_175835_", "_175836_", "_175837_", "_181635_",
+  "_181637_", "_181638_", "_181639_", "_181640_", "_181641_", "_181642_", "_181645_", "_181647_",
+  "_181757_", "_181758_", "_181759_", "_181760_", "_181761_", "_181762_", "_187543_", "_187545_",
+  "_187546_", "_187547_", "_187548_", "_187549_", "_187550_", "_187551_", "_187552_", "hold10029",
+  "hold8435", "hold8436", "hold8455", "hold8456", "hold8620", "hold9870", "hold9871", "hold9900",
+  "hold9901", "hold9987", "hold9988"]
 reason = "the pointer flops are new and join a leaf net of the lane clock tree; the others are the cells of the old grant and decode queue logic that the patch left without loads and removed, as make eco-frozen writes them from the change report"
 
 [[goal]]
