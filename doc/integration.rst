@@ -7,9 +7,9 @@ over the whole block, and it draws nothing above M7, so the chip routes over it
 on M8 and M9. The block comes in two revisions with the same outline, pins and
 views, and the chip instantiates one of them.
 
-The figures below are from the base revision of release 1.1, built from commit
-``d8bdf8e`` (``route-r11``), and from its hand-off run ``handoff-r11`` unless a row names
-another run.
+The figures below are from the base revision with the clock-gated register
+banks, built from commit ``61d5dbe`` (``route-g3``), and from its hand-off run
+``handoff-g3`` unless a row names another run.
 
 Outline
 -------
@@ -27,7 +27,8 @@ Outline
      - 15 × 15 µm at the south-east corner of the die, x 236.1 to 251.1 µm,
        y 0 to 15 µm, empty on M1 to M7
    * - utilization
-     - 53.1% of the core less the keep-out (``route-r11``)
+     - 51.2% of the core less the keep-out (``route-g3``; 53.1% when the
+       outline was frozen)
    * - cell name
      - ``onega_cs`` in both revisions
 
@@ -143,8 +144,8 @@ Sign-off measures the block's drop with that feed and no more: one source at
 each crossing, ``VDD`` straps at y = 5.4 + 21.6 n µm and ``VSS`` straps at
 y = 16.2 + 21.6 n µm, 183 points on ``VDD`` and 161 on ``VSS``
 (``signoff/onega_cs.supply.toml``, from ``scripts/supply_feed.py``). With
-this feed the base revision drops 1.25% on ``VDD`` and 1.29% on ``VSS`` at
-91.9 mW (whole run ``signoff-r11``), worst at strip 2's particle memory, within
+this feed the base revision drops 1.24% on ``VDD`` and 1.29% on ``VSS`` at
+69.8 mW (whole run ``signoff-r12``), worst at strip 2's particle memory, within
 the block's 1.5 points. The memories' power is an estimate, so the drop is one
 too. The ECO revision has the same grid and feed.
 
@@ -153,7 +154,7 @@ Clocks
 
 Both clocks have their trees inside the block and enter at the west (``clk``)
 and north (``reg_clk``) edges. The clock tree report of the tree stage
-(``build/flow/reports/7_cts.clock.rpt``, run ``route-r11``) gives the late
+(``build/flow/reports/7_cts.clock.rpt``, run ``route-g3``) gives the late
 arrival at the registers with placement parasitics and a ``BUFx4_ASAP7_75t_L``
 driving the port.
 
@@ -168,26 +169,28 @@ driving the port.
    * - ``clk``
      - SS
      - 25,533
-     - 311.7, 321.3, 335.9 ps
-     - 24.2 ps
+     - 329.4, 355.1, 378.4 ps
+     - 49.0 ps
    * - ``clk``
      - FF
      - 25,533
-     - 182.0, 191.9, 207.8 ps
-     - 25.8 ps
+     - 198.3, 212.5, 232.7 ps
+     - 34.4 ps
    * - ``reg_clk``
      - SS
      - 65
-     - 67.0, 67.4, 67.7 ps
-     - 0.7 ps
+     - 66.4, 67.0, 67.5 ps
+     - 1.1 ps
    * - ``reg_clk``
      - FF
      - 65
-     - 39.1, 39.5, 39.9 ps
-     - 0.7 ps
+     - 38.8, 39.4, 39.9 ps
+     - 1.1 ps
 
-The memories' clock pins hang on the register tree and arrive from 29.8 ps
-before to 7.2 ps after the flops' mean at SS.
+The memories' clock pins hang on the register tree and arrive from 32.6 ps
+before to 7.8 ps after the flops' mean at SS. Of the ``clk`` registers, 826
+are on ungated branches and the rest behind one or two of the block's 488
+clock gates; the tree is balanced through the gates.
 
 The timing views give the routed latency from the pin, extracted, with an
 ideal edge at the port and the block's derates (early 0.95, late 1.05). The
@@ -201,13 +204,13 @@ shortest and longest paths cover every register and memory clock pin.
      - TT
      - FF
    * - ``clk``, shortest to longest
-     - 237.0 to 293.9 ps
-     - 174.8 to 218.4 ps
-     - 139.7 to 178.6 ps
+     - 276.1 to 345.6 ps
+     - 207.1 to 257.8 ps
+     - 167.3 to 210.1 ps
    * - ``reg_clk``, shortest to longest
-     - 48.3 to 56.4 ps
-     - 36.3 to 42.5 ps
-     - 29.4 to 34.5 ps
+     - 47.1 to 55.1 ps
+     - 35.4 to 41.6 ps
+     - 28.7 to 33.9 ps
 
 The chip balances each clock pin against its own registers with the views'
 latency as the pin's insertion delay. Port budgets inside the block count from
@@ -216,8 +219,8 @@ interface paths with the tree included, so the chip's skew at the pin is timed
 at the top.
 
 Inside the block hold is repaired with a margin of 10 ps (``hold_margin`` in
-``flow/route.tcl``), and the routed base keeps +5.7 ps at FF in the router's
-extracted timing and +5.1 ps in sign-off's (``route-r11``, ``slack-r11``). The chip's balancing moves only the interface
+``flow/route.tcl``), and the routed base keeps +8.1 ps at FF in the router's
+extracted timing and +8.4 ps in sign-off's (``route-g3``, ``signoff-r12``). The chip's balancing moves only the interface
 paths, which the views time. That margin is what the inner paths keep for a
 slower edge at the pin and for crosstalk, which neither the block's timing nor
 the views count, so the chip must not spend it.
@@ -264,23 +267,24 @@ Each revision has Liberty views at three corners, written by
      - clock to output, mean of 109 outputs
    * - SS
      - 0.63 V, 100 °C
-     - 1,067.6 ps
-     - 388.9 ps
+     - 1,058.9 ps
+     - 428.6 ps
    * - TT
      - 0.70 V, 25 °C
-     - 832.5 ps
-     - 279.7 ps
+     - 827.2 ps
+     - 309.1 ps
    * - FF
      - 0.77 V, 0 °C
-     - 703.7 ps
-     - 218.2 ps
+     - 702.8 ps
+     - 241.3 ps
 
-At SS the minimum period leaves 43.4 ps of the 1,111 ps period, the router's
-setup slack. The ECO revision's views (layout ``eco-layout-r11d``, hand-off
-``handoff-r11d``) give the same clock to output, 388.9, 279.7 and 218.2 ps at
-SS, TT and FF, and a minimum period of 1,104.7 ps at SS, its router's setup
-slack of 6.3 ps; their clock latencies were not compared with the base's for
-this layout. Clock to output is read at an ideal clock edge and the smallest
+At SS the minimum period leaves 52.1 ps of the 1,111 ps period, the router's
+setup slack. The ECO revision's views (layout ``eco-layout-g3``, hand-off
+``handoff-g3``) give the same clock to output, 428.6, 309.1 and 241.3 ps at
+SS, TT and FF, and a minimum period of 1,077.2 ps at SS, its router's setup
+slack of 33.8 ps. Clock to output rose by about 40 ps against release 1.1's
+views with the tree's latency; their clock latencies were not compared
+between the revisions for this layout. Clock to output is read at an ideal clock edge and the smallest
 load of the table.
 
 The views are written so that they hold at the top:

@@ -453,7 +453,7 @@ flops that is written together. A gated word loads on every edge that its gate
 passes, so it needs no hold multiplexer where the enable is the write
 condition itself. Release 1.1 clocked these banks on every cycle while they
 held, and they took most of the block's sequential and clock power (see
-*Power* below). Release 1.2 adds the gates in the table, about 460 in all.
+*Power* below). Release 1.2 adds the 456 gates in the table.
 
 .. list-table::
    :header-rows: 1
@@ -553,7 +553,10 @@ a Q output among its scan cells, so every stored bit costs a flop, an inverter
 and a hold multiplexer. The strip arrays, the sort staging words and the
 residual buffer account for most of the flops. Inferring clock gates on the
 enables of four bits or more brings the count to 88,000 cells with 3,900 gates
-(run record ``runs/synthesis-size.rst``).
+(run record ``runs/synthesis-size.rst``). Release 1.2 gates the banks by word
+in the RTL instead (see Clock gating), which gives 110,700 cells with 488
+gates. The outline stays as frozen with the RTL, and utilization in it falls
+to 51.2%.
 
 The macros take 4,401 µm². The outline is a 1.5:1 rectangle at 53% utilization
 of standard cells and macros over the core less the 15 by 15 µm keep-out at the
@@ -578,10 +581,10 @@ south-east corner, computed by the floorplan script from the synthesized area.
 - Clock tree: ``clk`` enters at mid-height on the west edge and its tree
   drives the ungated flops, the unit gates, the word gates of the intake and
   the density intake, and the macro branches. Each word gate is placed by the
-  placer among its own flops, because its output net is their only clock, and
-  the tree builder gives a gated net more than about 20 sinks a buffer of its
-  own. The tree is balanced through the gates, so that a gated flop and an
-  ungated one see the edge within the skew of the tree.
+  placer among its own flops, because its output net is their only clock.
+  The tree builder buffers the gated nets like the root's and balances the
+  tree through the gates, so that a gated flop and an ungated one see the
+  edge within the skew of the tree (``make clock-report`` gives both).
 
 Keep-out
 ~~~~~~~~

@@ -62,3 +62,16 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-24,befe751,release-1.1 eco,release sign-off,24.3,0.0,5.1,,0,19969,"signoff --release on onega_cs-eco: SIGNOFF PASS, 31 checks, record 18 of 18; 232 cells added, 37 removed, 0 moved; drop 1.29%; power 91.8 mW; DEFs byte-identical to eco-layout-r11d; make release 3 h 48 min in all, peak 39.4 GB over the process tree"
 2026-12-24,befe751,drc-eco-r11d-seeds-2,DRC,,,,,0,,"signoff --only drc on eco-layout-r11d, seeds 11, 14, 16 and 17 at three cores each, four side by side (1,012 to 1,073 s): all pass, 0 markers beyond stock; with the default draw and seeds 1, 3, 5, 10, 46 of the 67 windows that the ECO touched drawn (scripts/drc_windows.py --touched fails on the other 21, over the memory columns)"
 2026-12-24,e5e2d4e,drc-r11-seeds-2,DRC,,,,,0,,"signoff --only drc on route-r11 (release 1.1's base), seeds 23 to 30 at three cores each, four side by side (980 to 1,089 s): all pass, 0 markers beyond stock; five of the 50 windows left by drc-r11-seeds drawn, 397 of 442 over 31 runs; scripts/drc_windows.py --all still fails on 45"
+2026-12-24,2a195b5,b0,bench,,,,,,,"signoff --only design,bench with test enable wired to the units: 14 of 14 and 16 of 16, interval 396, latency 928"
+2026-12-24,2a195b5,g1-mut,mutants,,,,,,,"working tree with word gates on unpacked arrays: coverage passes; mutants 25 of 30 (83.3%, fail); the prover could not model the arrays written on several gated clocks ($mem_v2), so no survivor was tried for equivalence"
+2026-12-24,2a195b5,route-g1,detailed routing,58.0,0.0,6.5,,0,,"working tree with word gates on unpacked arrays; outline frozen at 251.1 x 167.4 um; 110,674 synthesized cells, 488 gates; make final 3 min 11 s"
+2026-12-24,ee7956a,g2-mut,mutants,,,,,,,"coverage passes; mutants 27 of 30 (90%) and 18 of 20 in control (90%); survivors 3, 18, 19, 104, 106; run on the working tree before four assertions that restated their enables were dropped"
+2026-12-24,ee7956a,bad-stage,bench,,,,,,,"copy with ro_valid dropped from the output stage's gate enable: bench fails on the new assertion 'residual buffer or output queue written while the stage clock is off'"
+2026-12-24,745be05,route-g2,detailed routing,47.5,0.0,7.9,,0,20394,"packed arrays; scan shift, reset check, targets, supply feed and keep-out checks pass; four clock buffers left without loads"
+2026-12-24,745be05,g2-power,power,,,,,,,"signoff --only power,goals on route-g2: 69.82 mW (sequential 6.40, clock 4.86, combinational 4.21, macro 54.36)"
+2026-12-24,61d5dbe,route-g3,detailed routing,52.1,0.0,8.1,22,0,,"unloaded tree buffers taken out (4); 819,787 um of wire; clk skew 49.0 ps at SS in the clock report; own checks pass"
+2026-12-24,a5a78c6,signoff-r12,sign-off,56.0,0.0,8.4,,0,20748,"whole run with --record on route-g3: SIGNOFF PASS, 29 checks, 1 h 48 min; power 69.77 mW; worst slew 0.219 ns; drop 1.24% VDD, 1.29% VSS; mutants 90%/90%; coverage 99.8%/99.6%; 818,311 um of wire"
+2026-12-24,61d5dbe,eco-layout-g3a,ECO layout,52.0,0.0,8.1,,0,,"patch of 255 cells (refuted matches dropped, uniform failures answered by copying the cone) and repair at a 20 ps margin: 342 cells added, over the limit of 300"
+2026-12-24,bc6f241,eco-layout-g3,ECO layout,33.8,0.0,8.1,,0,,"failing uniform sets join the patch's patterns: patch of 111 cells in three attempts, repair to the limit: 183 added, 55 removed, 0 moved; eco-checks, eco-cases, eco-frozen-check and eco-keepout-check pass"
+2026-12-24,356a87b,xb-mut2,mutants,,,,,,,"scratch copy with the extra bench tb/onega_cs_gating_tb.sv: 29 of 30 and 20 of 20 in control; only survivor 3 left"
+2026-12-24,bc6f241,handoff-g3,hand-off views,,,,,,,"make handoff on route-g3 and eco-layout-g3, one corner per session: abstracts and Liberty views of both revisions, view checks pass, pin order unchanged; copied into views/"
