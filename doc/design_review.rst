@@ -186,8 +186,8 @@ scan shift and capture, and the ECO's pointer flops through the plan.
        not the placement logic. Every enable is a timed endpoint with no
        exception, and the worst enable slack of each bank is read from the
        routed database.
-     - sign-off ``slack`` at SS; enable slack by bank in
-       ``runs/release-1.2.rst``
+     - sign-off ``slack`` at SS in both revisions (every enable timed, none
+       among the worst paths); a table by bank was not written
    * - CG-3
      - Balancing through two levels of gates was claimed, not measured. A
        late gated branch would cost the single-cycle loop or hold at FF.

@@ -424,3 +424,148 @@ router markers. The pointer flops join one leaf of the lane gate's tree,
 3.4 and 2.8 µm from its driver, and chains 4 and 0. The second joins its
 chain 66.7 µm from its neighbour, because the nearest chain ends whose next
 flop is on ``clk`` lie in the intake. ``make eco-frozen`` wrote the 56 exceptions of ``[frozen]``.
+
+ECO sign-off (``signoff-eco-r12``)
+----------------------------------
+
+The whole run of the ECO configuration on ``eco-layout-g3`` (commit
+``bc6f241``, ``--record``) passed 29 checks and failed one: ``bench``, 15 of
+16, where ``test=stalls,seed=1`` read a wrong pT in word 114 of its event 2.
+The cause was outside the design. ``make eco-cases``, run beside the sign-off
+to check the ECO's own cases, rewrote ``build/eco/src/tests/cases`` at the
+minute that run read them. The same compiled bench, run again with the same
+command line on the rewritten files, prints BENCH PASS, and the files are
+the same generator's output. ``--only bench`` on the ECO configuration
+afterwards (``eco-bench-r12``) passes 16 of 16. The whole run is not repeated here,
+so the ECO revision has no whole SIGNOFF PASS of release 1.2 yet; the
+figures it recorded in ``runs/signoff.csv`` are those of the checks that
+passed. Its other lines::
+
+    PASS  equiv        25626 of 25626 registers' next states proved equal to the synthesised netlist
+    PASS  frozen       ports, pins, pin order, outline, clock tree, placement: 0 changes
+    PASS  slack        setup/func/SS : 0.056077 ns; hold/func/FF : 0.008403 ns
+    PASS  electrical   slew/func/SS : worst hold27961/Y 0.2186 ns (at most 0.32)
+    PASS  power        69.66 mW; goal power_mw 69.664 (at most 75)
+    PASS  goals        eco_cells 183 (at most 300)
+    PASS  mutants      all : 90 %, 27 of 30; control : 90 %, 18 of 20
+
+Release 1.1 against 1.2
+-----------------------
+
+Sign-off figures from ``signoff-r11``/``signoff-eco-r11d`` (1.1) and
+``signoff-r12``/``signoff-eco-r12`` (1.2); router figures from ``route-g3``
+and ``eco-layout-g3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base 1.1
+     - base 1.2
+     - ECO 1.1
+     - ECO 1.2
+     - cause
+   * - power
+     - 91.93 mW
+     - 69.77 mW
+     - 91.80 mW
+     - 69.66 mW
+     - word clock gates
+   * - sequential, clock
+     - 22.74, 10.91 mW
+     - 6.40, 4.83 mW
+     - 22.71, 10.90 mW
+     - 6.39, 4.82 mW
+     - as above
+   * - cells after synthesis, flops, clock gates
+     - 119,766; 25,598; 32
+     - 110,554; 25,598; 488
+     - 121,303; 25,600; 32
+     - 110,710; 25,600; 488
+     - gated words need no hold multiplexer
+   * - cell area, placed cells
+     - 19,951 µm², 132,468
+     - 20,748 µm², 140,186
+     - 19,969 µm², 132,663
+     - 20,760 µm², 140,314
+     - 2,516 tree buffers against 1,012, and the gates
+   * - utilization at the floorplan
+     - 53.1%
+     - 51.2%
+     -
+     -
+     - outline kept
+   * - setup at SS, sign-off (router)
+     - +48.0 ps (+43.4)
+     - +56.0 ps (+52.1)
+     - +24.3 ps (+6.3)
+     - +56.1 ps (+33.8)
+     - ECO: its worst path no longer runs through the patch
+   * - hold at FF, sign-off
+     - +5.1 ps
+     - +8.4 ps
+     - +5.1 ps
+     - +8.4 ps
+     -
+   * - shift, setup at SS and hold at FF
+     - +1,448.5, +5.1 ps
+     - +1,630.0, +8.4 ps
+     - +1,448.4, +5.1 ps
+     - +1,630.0, +8.4 ps
+     -
+   * - worst slew at SS
+     - 0.311 ns
+     - 0.219 ns
+     - 0.311 ns
+     - 0.219 ns
+     - 12% slew margin in design-rule repair
+   * - ``clk`` latency at SS, mean; skew
+     - 283.8 ps; 25.7 ps
+     - 321.9 ps; 50.0 ps
+     - 283.7 ps; 25.6 ps
+     - 322.0 ps; 49.7 ps
+     - gates and their branch buffers
+   * - ``clk`` port skew at SS
+     - 13.2 ps
+     - 17.8 ps
+     - 13.2 ps
+     - 17.8 ps
+     -
+   * - wire length
+     - 806,839 µm
+     - 818,311 µm
+     - 809,768 µm
+     - 820,876 µm
+     - gated nets and enables
+   * - global-route overflow over the 25% reserve
+     - 3 edges by 3 tracks
+     - 22 edges by 22 tracks, none short of tracks
+     -
+     -
+     - not analysed; the router repaired it with no marker
+   * - drop VDD, VSS
+     - 1.25%, 1.29%
+     - 1.24%, 1.29%
+     - 1.25%, 1.29%
+     - 1.24%, 1.29%
+     - the macros' estimates dominate
+   * - ECO cells added, removed, moved
+     -
+     -
+     - 232, 37, 0
+     - 183, 55, 0
+     - patch of 111 cells and repair to the limit
+
+Failed or not checked
+---------------------
+
+- The ECO's whole run failed one bench item for the reason above and was not
+  repeated; ``make release`` has not been run, so release 1.2 is not made.
+- The equivalence job of ``tools/`` was not run on the gated layouts; sign-off's
+  ``equiv`` proved both.
+- The DRC of the gated layouts was drawn only by the whole runs' default
+  window draw (89 of 442 windows); no seeded run was made.
+- The strip gates stay open while stage A waits for its first word; the power
+  of an idle block was not measured.
+- Enable slack was read only as part of sign-off's ``slack`` (every gate's
+  enable timed, none among the worst paths); no table by bank was written.

@@ -75,3 +75,5 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-24,bc6f241,eco-layout-g3,ECO layout,33.8,0.0,8.1,,0,,"failing uniform sets join the patch's patterns: patch of 111 cells in three attempts, repair to the limit: 183 added, 55 removed, 0 moved; eco-checks, eco-cases, eco-frozen-check and eco-keepout-check pass"
 2026-12-24,356a87b,xb-mut2,mutants,,,,,,,"scratch copy with the extra bench tb/onega_cs_gating_tb.sv: 29 of 30 and 20 of 20 in control; only survivor 3 left"
 2026-12-24,bc6f241,handoff-g3,hand-off views,,,,,,,"make handoff on route-g3 and eco-layout-g3, one corner per session: abstracts and Liberty views of both revisions, view checks pass, pin order unchanged; copied into views/"
+2026-12-24,bc6f241,signoff-eco-r12,sign-off,56.1,0.0,8.4,,0,20760,"whole run with --record on eco-layout-g3: 29 checks pass, bench 15 of 16 (test=stalls,seed=1 read case files that make eco-cases rewrote beside it; the same command passes on the rewritten files), so SIGNOFF FAIL; equiv proves every register; 183 ECO cells; power 69.66 mW; worst slew 0.219 ns; drop 1.24%/1.29%; 820,876 um of wire"
+2026-12-24,bc6f241,eco-bench-r12,bench,,,,,,,"signoff --only bench on the ECO configuration after signoff-eco-r12: 16 of 16"

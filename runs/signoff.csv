@@ -16,17 +16,17 @@ onega_cs,timed_endpoints,106742
 onega_cs,wire_length_um,818311
 onega_cs-eco,bench_event_interval_cycles,396
 onega_cs-eco,bench_event_latency_cycles,928
-onega_cs-eco,cell_area_um2,19969
+onega_cs-eco,cell_area_um2,20760.3
 onega_cs-eco,core_area_um2,40244.9
 onega_cs-eco,die_area_um2,42034.1
-onega_cs-eco,eco_cells,232
+onega_cs-eco,eco_cells,183
 onega_cs-eco,excepted_endpoints,134
 onega_cs-eco,exceptions,12
-onega_cs-eco,hold_slack_ns,0.005084
+onega_cs-eco,hold_slack_ns,0.008403
 onega_cs-eco,max_delays_ns,1.111
 onega_cs-eco,period_ns,1.111
-onega_cs-eco,power_mw,91.7968
-onega_cs-eco,setup_slack_ns,0.024291
-onega_cs-eco,synth_cells,121303
-onega_cs-eco,timed_endpoints,105838
-onega_cs-eco,wire_length_um,809768
+onega_cs-eco,power_mw,69.6645
+onega_cs-eco,setup_slack_ns,0.056077
+onega_cs-eco,synth_cells,110710
+onega_cs-eco,timed_endpoints,106750
+onega_cs-eco,wire_length_um,820876
