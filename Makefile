@@ -14,7 +14,7 @@ include tools/mutant_proofs.mk
 include eco/eco.mk
 include flow/eco.mk
 
-.PHONY: ci doc-picture dist-sweep synth floorplan place cts route final clock-report clock-report-bad flow-ci equivalence floorplan-check floorplan-check-place floorplan-check-bad keepout-check keepout-check-bad io-timing modes picture FORCE
+.PHONY: ci doc-picture dist-sweep synth floorplan place cts route final clock-report clock-report-bad enable-slack enable-slack-bad flow-ci equivalence floorplan-check floorplan-check-place floorplan-check-bad keepout-check keepout-check-bad io-timing modes picture FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -114,6 +114,29 @@ clock-report-bad: $(FLOW_BUILD)/6_place.odb
 	grep "has no tree" $(LOG_DIR)/clock_report_bad.log; \
 	if [ $$status -eq 0 ] || ! grep -q "clock clk has no tree" $(LOG_DIR)/clock_report_bad.log; then \
 	  echo "FAIL: the clock report gave exit $$status on the design without a tree"; exit 1; \
+	fi
+
+# Setup slack at SS and hold slack at FF of every clock gate's enable on a routed database, by bank.
+# The targets read the databases that stand; a missing one stops the script.
+# The bad input is the base with the clock period cut from 1111 to 800 ps, which must fail.
+ENABLE_SLACK = $(PLACE_AND_ROUTE) scripts/enable_slack.tcl
+enable_slack = FLOW_DIR=$(1) THREADS=$(THREADS) SDC_FUNC=$(2) INPUT_DB=$(3) SPEF=$(4) REPORT=$(5) \
+  $(ENABLE_SLACK) > $(6) 2>&1
+
+enable-slack:
+	$(call enable_slack,$(FLOW_BUILD),$(SDC_FUNC),$(FLOW_BUILD)/8_route.odb,$(FLOW_BUILD)/8_route.spef,$(FLOW_BUILD)/reports/8_route.enable_slack.rpt,$(LOG_DIR)/enable_slack.log) \
+	  || { tail -n 5 $(LOG_DIR)/enable_slack.log; exit 1; }
+	head -n 3 $(FLOW_BUILD)/reports/8_route.enable_slack.rpt; tail -n 1 $(FLOW_BUILD)/reports/8_route.enable_slack.rpt
+
+enable-slack-bad:
+	mkdir -p $(FLOW_BUILD)/bad
+	sed 's/^create_clock -name clk -period 1111 /create_clock -name clk -period 800 /' $(SDC_FUNC) > $(FLOW_BUILD)/bad/enable_slack_800.sdc
+	grep -q '^create_clock -name clk -period 800 ' $(FLOW_BUILD)/bad/enable_slack_800.sdc || { echo "FAIL: no clock period to cut in $(SDC_FUNC)"; exit 1; }
+	status=0; \
+	$(call enable_slack,$(FLOW_BUILD),$(FLOW_BUILD)/bad/enable_slack_800.sdc,$(FLOW_BUILD)/8_route.odb,$(FLOW_BUILD)/8_route.spef,$(FLOW_BUILD)/bad/enable_slack.rpt,$(LOG_DIR)/enable_slack_bad.log) || status=$$?; \
+	grep "enable slack:" $(LOG_DIR)/enable_slack_bad.log | head -n 1; \
+	if [ $$status -eq 0 ] || ! grep -q "enable slack: [0-9]* failures" $(LOG_DIR)/enable_slack_bad.log; then \
+	  echo "FAIL: the enable slack report gave exit $$status at a period of 800 ps"; exit 1; \
 	fi
 
 # ROUTING
@@ -381,8 +404,8 @@ checks-final: $(FINAL_DIR)/$(TOP).gds
 # exists. Both sign-offs and the ECO's cell
 # count then run even if one of them fails.
 signoff:
-	$(MAKE) final clock-report checks-final supply-feed-check keepout-check keepout-check-bad
-	$(MAKE) $(ECO_FINAL)/$(TOP).gds eco-checks eco-cases eco-frozen-check eco-keepout-check
+	$(MAKE) final clock-report enable-slack enable-slack-bad checks-final supply-feed-check keepout-check keepout-check-bad
+	$(MAKE) $(ECO_FINAL)/$(TOP).gds eco-enable-slack eco-checks eco-cases eco-frozen-check eco-keepout-check
 	$(MAKE) handoff handoff-bad
 	status=0; \
 	signoff run signoff/onega_cs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -187,7 +187,11 @@ scan shift and capture, and the ECO's pointer flops through the plan.
        exception, and the worst enable slack of each bank is read from the
        routed database.
      - sign-off ``slack`` at SS in both revisions (every enable timed, none
-       among the worst paths); a table by bank was not written
+       among the worst paths); ``make enable-slack`` and ``eco-enable-slack``
+       by bank on ``route-g3`` and ``eco-layout-g3``: worst enable setup at
+       SS +176.0 ps (base, decode words) and +123.9 ps (ECO, ghost memory
+       read gates), worst hold at FF +90.5 ps, no failure; the report fails
+       at a period of 800 ps (``runs/release-1.2.rst``)
    * - CG-3
      - Balancing through two levels of gates was claimed, not measured. A
        late gated branch would cost the single-cycle loop or hold at FF.

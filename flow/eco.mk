@@ -100,6 +100,13 @@ eco-checks: $(ECO_FINAL)/$(TOP).gds
 eco-keepout-check: $(ECO_FINAL)/$(TOP).gds
 	$(KEEPOUT_CHECK) --routed $(ECO_FINAL)/$(TOP).def
 
+# The clock gates' enable slack on the ECO's routed database, as on the base's.
+.PHONY: eco-enable-slack
+eco-enable-slack:
+	$(call enable_slack,$(ECO_FLOW),$(SDC_FUNC),$(ECO_FLOW)/9_eco.odb,$(ECO_FLOW)/9_eco.spef,$(ECO_FLOW)/reports/9_eco.enable_slack.rpt,$(ECO_LOG_DIR)/enable_slack.log) \
+	  || { tail -n 5 $(ECO_LOG_DIR)/enable_slack.log; exit 1; }
+	head -n 3 $(ECO_FLOW)/reports/9_eco.enable_slack.rpt; tail -n 1 $(ECO_FLOW)/reports/9_eco.enable_slack.rpt
+
 # FROZEN EXCEPTIONS
 # The [frozen] except list of the ECO's sign-off configuration is the pointer flops and the cells
 # that the change report names as removed: eco-frozen writes it, eco-frozen-check compares, and

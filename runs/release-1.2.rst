@@ -399,6 +399,78 @@ router's report. The project's own checks passed on the netlist and layout of
 four-state reset check, the targets, the floorplan, keep-out and supply
 feed checks).
 
+Enable slack by bank
+--------------------
+
+``make enable-slack`` and ``make eco-enable-slack`` (``scripts/enable_slack.tcl``)
+read the routed databases of ``route-g3`` and ``eco-layout-g3`` with their
+extracted parasitics in functional mode, and give the slack of each clock
+gate's enable pin, setup at SS and hold at FF, summed by bank (run
+``enable-slack-g3``, working tree after commit ``935ee4d``, 6 s each). Every
+one of the 488 enables is timed and none fails. ``make enable-slack-bad``
+cuts the clock period to 800 ps in a copy of the constraints, and the report
+then fails on 126 enables, as it must. Base, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - gates
+     - setup min
+     - setup mean
+     - hold min
+   * - sort keys (``u_sort.g_key``)
+     - 128
+     - 242.6
+     - 337.1
+     - 120.2
+   * - candidate intake slots
+     - 128
+     - 220.8
+     - 310.9
+     - 136.8
+   * - ghost rows (``u_ghost_bank.g_row``)
+     - 128
+     - 309.3
+     - 386.2
+     - 90.5
+   * - output buffer words, queue words, stage
+     - 32, 8, 1
+     - 378.2, 288.1, 456.5
+     - 477.0, 309.5, 456.5
+     - 118.5, 97.6, 173.2
+   * - density intake bands
+     - 16
+     - 455.5
+     - 514.1
+     - 129.1
+   * - decode words
+     - 16
+     - 176.0
+     - 277.8
+     - 115.5
+   * - strip gates, lane gate
+     - 4, 1
+     - 276.7, 398.9
+     - 352.0, 398.9
+     - 166.7, 205.0
+   * - memory port gates (pair, ghost, particle, record memories)
+     - 26
+     - 257.7
+     - 435.1
+     - 91.8
+   * - all gates
+     - 488
+     - 176.0
+     - 361.4
+     - 90.5
+
+The ECO revision's table differs by less than 3 ps except at the ghost
+memories' read gates, whose enable now comes through the rotating pointer:
++123.9 ps worst setup (base +257.7 ps). Its worst hold is +90.8 ps. The
+largest group that the review worked through at SS, the sort keys, keeps
++242.6 ps.
+
 ECO revision
 ------------
 
@@ -567,5 +639,5 @@ Failed or not checked
   window draw (89 of 442 windows); no seeded run was made.
 - The strip gates stay open while stage A waits for its first word; the power
   of an idle block was not measured.
-- Enable slack was read only as part of sign-off's ``slack`` (every gate's
-  enable timed, none among the worst paths); no table by bank was written.
+- Enable slack by bank was written after the whole runs, from the router's
+  extraction (``enable-slack-g3``), not from sign-off's parasitics.

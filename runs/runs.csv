@@ -77,3 +77,4 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-24,bc6f241,handoff-g3,hand-off views,,,,,,,"make handoff on route-g3 and eco-layout-g3, one corner per session: abstracts and Liberty views of both revisions, view checks pass, pin order unchanged; copied into views/"
 2026-12-24,bc6f241,signoff-eco-r12,sign-off,56.1,0.0,8.4,,0,20760,"whole run with --record on eco-layout-g3: 29 checks pass, bench 15 of 16 (test=stalls,seed=1 read case files that make eco-cases rewrote beside it; the same command passes on the rewritten files), so SIGNOFF FAIL; equiv proves every register; 183 ECO cells; power 69.66 mW; worst slew 0.219 ns; drop 1.24%/1.29%; 820,876 um of wire"
 2026-12-24,bc6f241,eco-bench-r12,bench,,,,,,,"signoff --only bench on the ECO configuration after signoff-eco-r12: 16 of 16"
+2026-12-24,935ee4d,enable-slack-g3,enable slack,,,,,,,"make enable-slack enable-slack-bad eco-enable-slack (working tree after 935ee4d) on route-g3 and eco-layout-g3, router extraction: all 488 enables timed, none failing; worst setup at SS +176.0 ps (base), +123.9 ps (ECO, ghost memory read gates); worst hold at FF +90.5/+90.8 ps; at a period of 800 ps the report fails on 126 enables"
