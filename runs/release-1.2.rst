@@ -633,8 +633,10 @@ Failed or not checked
 
 - The ECO's whole run failed one bench item for the reason above and was not
   repeated; ``make release`` has not been run, so release 1.2 is not made.
-- The equivalence job of ``tools/`` was not run on the gated layouts; sign-off's
-  ``equiv`` proved both.
+- The equivalence job of ``tools/`` proved the gated base's scan-stitched
+  netlist equal to the RTL (EQUIVALENT, in CI of commit ``bb24d17``, run
+  ``ci-bb24d17``); it was not run on the routed netlists or on the ECO's
+  database, which sign-off's ``equiv`` proved.
 - The DRC of the gated layouts was drawn only by the whole runs' default
   window draw (89 of 442 windows); no seeded run was made.
 - The strip gates stay open while stage A waits for its first word; the power

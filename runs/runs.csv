@@ -78,3 +78,8 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-24,bc6f241,signoff-eco-r12,sign-off,56.1,0.0,8.4,,0,20760,"whole run with --record on eco-layout-g3: 29 checks pass, bench 15 of 16 (test=stalls,seed=1 read case files that make eco-cases rewrote beside it; the same command passes on the rewritten files), so SIGNOFF FAIL; equiv proves every register; 183 ECO cells; power 69.66 mW; worst slew 0.219 ns; drop 1.24%/1.29%; 820,876 um of wire"
 2026-12-24,bc6f241,eco-bench-r12,bench,,,,,,,"signoff --only bench on the ECO configuration after signoff-eco-r12: 16 of 16"
 2026-12-24,935ee4d,enable-slack-g3,enable slack,,,,,,,"make enable-slack enable-slack-bad eco-enable-slack (working tree after 935ee4d) on route-g3 and eco-layout-g3, router extraction: all 488 enables timed, none failing; worst setup at SS +176.0 ps (base), +123.9 ps (ECO, ghost memory read gates); worst hold at FF +90.5/+90.8 ps; at a period of 800 ps the report fails on 126 enables"
+2026-12-24,bb24d17,ci-bb24d17,CI,,,,,,,"env HOME= THREADS=4 bash .ci/run on a clean clone of bb24d17 on a replaced machine: 8 steps pass, 0 fail (sign-off function run 485 s, early run 553 s); the equivalence job of tools/ gives EQUIVALENT on the gated scan-stitched netlist"
+2026-12-24,bb24d17,drc-r12-s1,DRC,,,,,0,,"signoff --only drc --seed 1 on the base layout of the release clone (release-1.2, commit bb24d17), two cores, beside the release's layout: pass, 0 markers beyond stock, 49,676 stock markers; 89 windows; 3,616 s, 4.5 GB"
+2026-12-24,bb24d17,drc-r12-s2,DRC,,,,,0,,"signoff --only drc --seed 2, as drc-r12-s1: pass, 0 markers beyond stock, 51,939 stock markers; 89 windows, 65 not drawn by seed 1 (154 of 442 together, scripts/drc_windows.py); 4,043 s, 4.5 GB"
+2026-12-24,bb24d17,drc-eco-r12-s1,DRC,,,,,0,,"signoff --only drc --seed 1 on the ECO configuration in the release clone (release-1.2), three cores, beside the release's base sign-off: pass, 0 markers beyond stock, 49,756 stock markers in 12 rules; the same 89 windows as drc-r12-s1; 12 of the 83 windows that the ECO touched (183 cells, 449 nets); 2,237 s, 4.5 GB"
+2026-12-24,bb24d17,drc-eco-r12-s2,DRC,,,,,0,,"signoff --only drc --seed 2, as drc-eco-r12-s1: pass, 0 markers beyond stock, 51,990 stock markers in 12 rules; with seed 1, 154 of 442 windows and 21 of the 83 touched windows (scripts/drc_windows.py --touched fails on the other 62); 2,890 s, 4.5 GB"
