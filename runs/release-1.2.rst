@@ -521,6 +521,39 @@ passed. Its other lines::
     PASS  goals        eco_cells 183 (at most 300)
     PASS  mutants      all : 90 %, 27 of 30; control : 90 %, 18 of 20
 
+Release run (``release-1.2``)
+-----------------------------
+
+One ``make release`` in a fresh clone of commit ``bb24d17`` with ``build/``
+empty rebuilt both revisions from the scripts, passed the project's own
+checks on both, and gave SIGNOFF PASS for the base with the release bars,
+every recorded figure equal to ``signoff-r12``'s. Its base sign-off took
+13,108 s, twice ``signoff-r12``'s, and the ECO's whole run with the release
+bars was stopped nine minutes in, since it could not end in the time left.
+So release 1.2 is not made. Phases, time, peak memory (25.5 GB) and figures
+are in ``runs/release.rst`` (Release 1.2, first clean run), the sign-off lines
+in ``runs/release-1.2-excerpts.txt``.
+
+DRC windows of the gated layouts
+--------------------------------
+
+We ran ``signoff run --only drc`` with seeds 1 and 2 on both configurations in
+the release clone, each with its own ``--out``, beside the release's first
+three hours (``drc-r12-s1``, ``drc-r12-s2`` at two cores, 3,616 and 4,043 s;
+``drc-eco-r12-s1``, ``drc-eco-r12-s2`` at three cores, 2,237 and 2,890 s;
+4.5 GB each). All four pass, with no marker beyond stock (49,676 to 51,990
+stock markers in 12 rules). Seeds 1 and 2 each draw the same 89 windows in both
+configurations (``scripts/drc_windows.py`` finds no new window in
+``drc-eco-r12-sN`` after ``drc-r12-sN``). With the default draw of the release's base run, seeds 1
+and 2 added 73 and 43 windows: 205 of the 442 together. The ECO touches 83 windows (183 added cells, 449 nets whose
+routing changed, ``drc_windows.py --touched``); seeds 1 and 2 drew 21 of them. The
+default draw, which ``signoff-eco-r12`` ran on the ECO and which is taken to
+be the same windows as the base's default draw (as seed 1 was found to be;
+this was not checked for the default), adds 14: 35 of the 83. All
+touched windows lie in columns 8 to 19 of the 26 by 17 grid, around the lane
+channel that the pointer's nets cross. Release 1.1 drew 397 windows over 31 runs; the same number of seeds was
+not run on the gated layouts for lack of time beside the release.
+
 Release 1.1 against 1.2
 -----------------------
 
@@ -631,14 +664,19 @@ and ``eco-layout-g3``.
 Failed or not checked
 ---------------------
 
-- The ECO's whole run failed one bench item for the reason above and was not
-  repeated; ``make release`` has not been run, so release 1.2 is not made.
+- Release 1.2 is not made. The ECO's recorded whole run failed one bench
+  item for the reason above; ``make release`` (``release-1.2``) passed the
+  base with the release bars, and its ECO whole run was stopped nine minutes
+  in for lack of time, so the ECO revision has no whole SIGNOFF PASS of
+  release 1.2.
 - The equivalence job of ``tools/`` proved the gated base's scan-stitched
   netlist equal to the RTL (EQUIVALENT, in CI of commit ``bb24d17``, run
   ``ci-bb24d17``); it was not run on the routed netlists or on the ECO's
   database, which sign-off's ``equiv`` proved.
-- The DRC of the gated layouts was drawn only by the whole runs' default
-  window draw (89 of 442 windows); no seeded run was made.
+- DRC of the gated layouts: 205 of the 442 windows drawn (default draw and
+  seeds 1 and 2), and 35 of the 83 windows that the ECO touched; the other
+  windows were not checked by sign-off's deck. The router's check over the
+  whole die, with no violation, stands in for them.
 - The strip gates stay open while stage A waits for its first word; the power
   of an idle block was not measured.
 - Enable slack by bank was written after the whole runs, from the router's
