@@ -370,4 +370,18 @@ the release itself; the DRC windows that sign-off's seeded draw leaves out
 (``runs/release-1.2.rst``, DRC windows of the gated layouts); the mutant
 survivor 3, which no input reaches; and the equivalence job of ``tools/`` on
 the routed and ECO netlists.
-@@J6@@
+
+Trial of the ECO's whole run at six jobs (``eco-j6``)
+-----------------------------------------------------
+
+To find whether more sign-off jobs would let a release fit, the ECO's whole
+run was started again in the same clone at ``-j 6`` with the release bars and
+its own ``--out``, alone on the machine, under ``scripts/peak_memory.py``, and
+stopped after 44 minutes. In that time it passed 17 checks, among them
+``frozen`` (1,066 s), ``equiv`` (1,274 s, against 2,951 s in the base's run
+at three jobs), ``lvs``, ``slack``, ``corners`` and ``coverage`` (2,659 s),
+and started both timing-exception audits together at 1,904 s, where the
+base's run at three jobs ran them one after the other. Its process tree
+peaked at 35.8 GB at 1,324 s (sign-off's own process 15.8 GB), and the
+available memory fell to 10 GB. How long the audits take side by side, and
+the peak over the whole run, were not measured.

@@ -84,3 +84,4 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-24,bb24d17,drc-eco-r12-s1,DRC,,,,,0,,"signoff --only drc --seed 1 on the ECO configuration in the release clone (release-1.2), three cores, beside the release's base sign-off: pass, 0 markers beyond stock, 49,756 stock markers in 12 rules; the same 89 windows as drc-r12-s1; 12 of the 83 windows that the ECO touched (183 cells, 449 nets); 2,237 s, 4.5 GB"
 2026-12-24,bb24d17,drc-eco-r12-s2,DRC,,,,,0,,"signoff --only drc --seed 2, as drc-eco-r12-s1: pass, 0 markers beyond stock, 51,990 stock markers in 12 rules; with seed 1, 154 of 442 windows and 21 of the 83 touched windows (scripts/drc_windows.py --touched fails on the other 62); 2,890 s, 4.5 GB"
 2026-12-25,bb24d17,release-1.2,release,56.0,0.0,8.4,,0,20748,"make release in a clean clone of bb24d17 with build/ empty, on a replaced machine: both revisions rebuilt to GDS, own checks pass on both (enable slack +176.0/+123.9 ps); base SIGNOFF PASS with the release bars, 30 checks, 17 recorded figures equal, 69.77 mW, in 13,108 s (exceptions audits of 79 and 69 min in turn); the ECO's whole run stopped 9 min in for lack of time, so release 1.2 is not made; peak 25.5 GB; base routed DEF and netlist byte-identical to the working tree's rebuild; hand-off views byte-identical to views/"
+2026-12-25,06cd502,eco-j6,sign-off trial,,,,,,,"signoff run signoff/onega_cs_eco.toml -j 6 --release in the release clone (bb24d17), alone, under scripts/peak_memory.py; stopped after 44 min for the session's end: 17 checks passed (frozen, equiv in 1,274 s, lvs, slack, corners, coverage among them), none failed; both exception audits started together at 1,904 s; peak 35.8 GB at 1,324 s, 10 GB left available"
