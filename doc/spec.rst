@@ -426,9 +426,9 @@ no scan flop with an asynchronous one. Only control and valid flops are reset.
 becomes unsynchronized), the settings (``GHOST_AREA`` returns to its reset
 value) and the counters. An event in flight is lost without ``out_tlast``. The
 sources and the consumer are required to restart at an event boundary with the
-reset. ``cand_tready`` and ``rho_ready`` are gated by the asynchronously
-asserted reset, so no transfer completes on the edge at which the reset takes
-effect. ``rst_n`` must stay low for at least four ``clk`` cycles. A register
+reset. ``cand_tready``, ``rho_ready`` and ``out_tvalid`` are gated by the
+asynchronously asserted reset, so no transfer completes on the edge at which
+the reset takes effect. ``rst_n`` must stay low for at least four ``clk`` cycles. A register
 request that arrives while the core is in reset waits and is served after the
 reset ends.
 

@@ -423,7 +423,9 @@ module ocs_output
     end
   end
 
-  assign out_tvalid = out_tvalid_q;
+  // Like cand_tready and rho_ready, the valid output is gated by the asynchronously asserted reset,
+  // so that no word moves on the edge at which a reset takes effect.
+  assign out_tvalid = out_tvalid_q & ~reset_active;
   assign out_tdata = out_tdata_q;
   assign out_tlast = out_tlast_q;
   assign event_out_pulse = event_out_pulse_q;
