@@ -105,7 +105,7 @@ Ports
      - 1
      - north
      - async
-     - register port reset, active low
+     - register port reset, active low, any length
    * - ``reg_req``
      - in
      - 1
@@ -210,8 +210,10 @@ later. An access takes about five ``reg_clk`` cycles from ``reg_req`` to
 Registers
 ~~~~~~~~~
 
-Word addresses. Counters are 32 bits and wrap. Reads of other addresses
-return 0, and writes to them or to read-only registers change nothing.
+Word addresses. Counters are 32 bits and wrap. A counter changes within four
+``clk`` cycles of the transfer, set or loop end that it counts. Reads of other
+addresses, of ``COUNTER_CLEAR``, and of the bits that a register does not
+define (``GHOST_AREA`` [31:16], ``STATUS`` [31:4]) return 0, and writes to them or to read-only registers change nothing.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +232,8 @@ return 0, and writes to them or to read-only registers change nothing.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 density intake synchronized, bit 1 stage A busy, bit 2 stage B
+     - bit 0 density intake synchronized, bit 1 stage A busy, from the event's
+       first candidate word until stage B takes the event, bit 2 stage B
        busy, bit 3 stage C busy
    * - 0x02
      - ``GHOST_AREA``

@@ -72,7 +72,10 @@ The intake keeps the next expected band and follows these rules.
 
 A missing band has ρ = 0. Every set closed with a missing band is counted in
 ``RHO_DAMAGED``. One lost word therefore damages only its own event, and the
-next band 0 word is given to the next event. A set whose band 7 word is lost
+next band 0 word is given to the next event. An extra word is not detected. An
+extra band 0 word, or an extra word of any band between two sets, makes a set
+of its own, so every later event takes the set before its own until ``rst_n``,
+and ``RHO_DAMAGED`` counts it once. A set whose band 7 word is lost
 closes only when the next band 0 word arrives, so the last event before a pause
 in the density stream waits for the next event's densities.
 
@@ -81,8 +84,8 @@ Ghost start values
 
 The register ``GHOST_AREA`` is sampled once per set, at the edge that takes
 the set's first word, and that value serves all eight bands of the event.
-Density sets are held two deep. While no set is open and both are in use,
-``rho_ready`` stays low. A band 0 word that closes an open set is taken and held
+Density sets are held two deep. Out of reset, ``rho_ready`` is low only while
+no set is open and both are in use, and while a band 0 word is held. A band 0 word that closes an open set is taken and held
 as the next set's first word until a set is free. A ghost in row *r* starts at
 
 ``S(band) = min((ρ(band) × area) >> 16, 0xFFFF)``, with band = *r* / 4.
@@ -192,7 +195,8 @@ it has not issued, or none once its list is done.
 The update ends after the cycle that issues the last pair, or after issue cycle
 359, whichever comes first. Pairs not issued by then are not processed, and
 their number, nine times the stored particles less the pairs issued, is the
-event's unreached count.
+event's unreached count. An event without pairs ends its update at once, with 0
+unreached.
 
 Two pairs of one cycle never share a bank, a ghost or a particle, so the values
 after each cycle are those of taking its pairs one at a time in any order. The
@@ -289,7 +293,9 @@ records in arrival order. For each record the strip comes from its φ bits and
 the index within the strip from a running count for each strip, and together
 they select the residual. A record read that meets a record write on the same
 macro waits a cycle, since writes come from the candidate stream and cannot
-wait.
+wait. Stage C ends, and frees its records and the residual buffer, once it has
+read the event's last record. Its last words may then still wait in the output
+queue.
 
 Resources and their depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -433,7 +439,10 @@ request that arrives while the core is in reset waits and is served after the
 reset ends.
 
 ``reg_rst_n`` alone resets the register port's request and acknowledge flops.
-It changes no setting and no counter, and the core keeps running.
+It changes no setting and no counter, and the core keeps running. It acts at
+``reg_clk`` edges and holds the port through the second ``reg_clk`` edge after
+it rises, so ``reg_ack`` is low once ``reg_clk`` has run in reset. The engine
+does not need ``reg_clk``, which may stop between accesses.
 
 Clock gating
 ~~~~~~~~~~~~
