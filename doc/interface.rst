@@ -172,8 +172,8 @@ registers: candidates 450 ps in and 500 ps out, densities 550 ps in and 500 ps
 out, survivors 500 ps both ways, register port 4.5 ns both ways. In shift mode
 every port has 40% of the 10 ns period. Every port is driven by
 ``BUFx4_ASAP7_75t_L`` and every output carries 5 fF. Every ready and valid
-output comes straight from a flop, gated only by the reset, and no output
-depends on an input in the same cycle.
+output comes straight from a flop, gated only by the asynchronously asserted
+``rst_n``, and no output depends on another input in the same cycle.
 
 Streams
 -------

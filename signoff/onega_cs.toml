@@ -22,6 +22,12 @@ top = "onega_cs_gating_tb"
 files = ["tb/onega_cs_gating_tb.sv"]
 plusargs = ["+seed=1"]
 
+# The survivor port under rst_n asserted between clock edges while a word stalls on it, on the
+# event's last word and on others. out_tvalid must be low at every edge with rst_n low.
+[[extra_bench]]
+top = "onega_cs_reset_tb"
+files = ["tb/onega_cs_reset_tb.sv"]
+
 # MODES
 [[mode]]
 name = "func"

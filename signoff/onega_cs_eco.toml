@@ -38,6 +38,13 @@ max = 300
 figure = "power_mw"
 max = 75
 
+# EXTRA BENCH
+# The survivor port under rst_n asserted between clock edges while a word stalls on it, on the
+# event's last word and on others. out_tvalid must be low at every edge with rst_n low.
+[[extra_bench]]
+top = "onega_cs_reset_tb"
+files = ["tb/onega_cs_reset_tb.sv"]
+
 # MODES
 [[mode]]
 name = "func"
