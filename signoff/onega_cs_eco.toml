@@ -16,14 +16,13 @@ gds = "build/eco/flow/final/onega_cs.gds"
 [frozen]
 start = "build/flow/8_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_update.u_issue.priority_pointer*", "_122336_", "_122337_", "_123419_", "_164580_",
-  "_164581_", "_175440_", "_175443_", "_175444_", "_175657_", "_175658_", "_175807_", "_175830_",
-  "_175831_", "_175832_", "_175833_", "_175834_", "_175835_", "_175836_", "_175837_", "_181635_",
-  "_181637_", "_181638_", "_181639_", "_181640_", "_181641_", "_181642_", "_181645_", "_181647_",
-  "_181757_", "_181758_", "_181759_", "_181760_", "_181761_", "_181762_", "_187543_", "_187545_",
-  "_187546_", "_187547_", "_187548_", "_187549_", "_187550_", "_187551_", "_187552_", "hold10029",
-  "hold8435", "hold8436", "hold8455", "hold8456", "hold8620", "hold9870", "hold9871", "hold9900",
-  "hold9901", "hold9987", "hold9988"]
+except = ["u_update.u_issue.priority_pointer*", "_125256_", "_146322_", "_146323_", "_146324_",
+  "_171287_", "_172127_", "_172353_", "_178239_", "_178240_", "_178241_", "_178242_", "_178243_",
+  "_178244_", "_178245_", "_178246_", "_178270_", "_178271_", "_178285_", "_178286_", "_178288_",
+  "_178290_", "_178292_", "_178294_", "_178296_", "_178298_", "_178300_", "_182056_", "_182786_",
+  "_182787_", "_182788_", "_182789_", "_182790_", "_182791_", "_184928_", "_184929_", "_184966_",
+  "_184967_", "_184968_", "_184969_", "_184970_", "hold10689", "hold10690", "hold10765",
+  "hold10766", "hold11000", "hold9661", "hold9671", "rebuffer449"]
 reason = "the pointer flops are new and join a leaf net of the lane clock tree; the others are the cells of the old grant and decode queue logic that the patch left without loads and removed, as make eco-frozen writes them from the change report"
 
 [[goal]]
