@@ -388,12 +388,14 @@ supply-feed-bad: $(FINAL_DIR)/$(TOP).gds
 
 # WHOLE SIGN-OFF
 # From a clean checkout: synthesis, layout to GDS, the clock report, the project's own checks on
-# the final netlist and layout, and the sign-off command on all of it. The sign-off runs with three
-# cores, which kept a whole run of this design within the machine's memory (signoff-3), and with
-# the release bars (--release: every check whole, an open item fails, figures against the record).
+# the final netlist and layout, and the sign-off command on all of it. The sign-off runs with six
+# cores. At three, each revision's two timing-exception audits ran one after the other and the base's
+# whole run took 3 h 38 min (release-1.2); at six they overlap, and the whole runs took 70 and 59 min
+# with peaks of 27.6 and 34.7 GB (signoff-g4, signoff-eco-g4). It runs with the release bars
+# (--release: every check whole, an open item fails, figures against the record).
 # SIGNOFF_FLAGS= runs it without them; the record is written by a run of its own (--record).
 .PHONY: signoff checks-final
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --release
 
 checks-final: $(FINAL_DIR)/$(TOP).gds
