@@ -188,10 +188,10 @@ scan shift and capture, and the ECO's pointer flops through the plan.
        routed database.
      - sign-off ``slack`` at SS in both revisions (every enable timed, none
        among the worst paths); ``make enable-slack`` and ``eco-enable-slack``
-       by bank on ``route-g3`` and ``eco-layout-g3``: worst enable setup at
-       SS +176.0 ps (base, decode words) and +123.9 ps (ECO, ghost memory
-       read gates), worst hold at FF +90.5 ps, no failure; the report fails
-       at a period of 800 ps (``runs/release-1.2.rst``)
+       by bank on ``route-g4`` and ``eco-layout-g4``: worst enable setup at
+       SS +171.7 ps (base) and +171.5 ps (ECO), both on the decode words,
+       worst hold at FF +87.2 ps (output queue), no failure; the report fails
+       at a period of 800 ps (``runs/reset-valid.rst``)
    * - CG-3
      - Balancing through two levels of gates was claimed, not measured. A
        late gated branch would cost the single-cycle loop or hold at FF.

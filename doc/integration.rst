@@ -8,8 +8,9 @@ on M8 and M9. The block comes in two revisions with the same outline, pins and
 views, and the chip instantiates one of them.
 
 The figures below are from the base revision with the clock-gated register
-banks, built from commit ``61d5dbe`` (``route-g3``), and from its hand-off run
-``handoff-g3`` unless a row names another run.
+banks and the survivor valid gated by reset, built from commit ``6bf4f8a``
+(``route-g4``), and from its hand-off run ``handoff-g4`` unless a row names
+another run.
 
 Outline
 -------
@@ -27,7 +28,7 @@ Outline
      - 15 × 15 µm at the south-east corner of the die, x 236.1 to 251.1 µm,
        y 0 to 15 µm, empty on M1 to M7
    * - utilization
-     - 51.2% of the core less the keep-out (``route-g3``; 53.1% when the
+     - 51.2% of the core less the keep-out (``route-g4``; 53.1% when the
        outline was frozen)
    * - cell name
      - ``onega_cs`` in both revisions
@@ -144,9 +145,9 @@ Sign-off measures the block's drop with that feed and no more: one source at
 each crossing, ``VDD`` straps at y = 5.4 + 21.6 n µm and ``VSS`` straps at
 y = 16.2 + 21.6 n µm, 183 points on ``VDD`` and 161 on ``VSS``
 (``signoff/onega_cs.supply.toml``, from ``scripts/supply_feed.py``). With
-this feed the base revision drops 1.24% on ``VDD`` and 1.29% on ``VSS`` at
-69.8 mW (whole run ``signoff-r12``), worst at strip 2's particle memory, within
-the block's 1.5 points. The memories' power is an estimate, so the drop is one
+this feed the base revision drops 1.24% on ``VDD`` and 1.28% on ``VSS`` at
+69.9 mW (whole run ``signoff-g4``), worst at strip 2's particle memory, within
+the block's 1.5 points, which sign-off holds as its limit. The memories' power is an estimate, so the drop is one
 too. The ECO revision has the same grid and feed.
 
 Clocks
@@ -154,7 +155,7 @@ Clocks
 
 Both clocks have their trees inside the block and enter at the west (``clk``)
 and north (``reg_clk``) edges. The clock tree report of the tree stage
-(``build/flow/reports/7_cts.clock.rpt``, run ``route-g3``) gives the late
+(``build/flow/reports/7_cts.clock.rpt``, run ``route-g4``) gives the late
 arrival at the registers with placement parasitics and a ``BUFx4_ASAP7_75t_L``
 driving the port.
 
@@ -169,26 +170,26 @@ driving the port.
    * - ``clk``
      - SS
      - 25,533
-     - 329.4, 355.1, 378.4 ps
-     - 49.0 ps
+     - 361.7, 373.7, 388.6 ps
+     - 26.9 ps
    * - ``clk``
      - FF
      - 25,533
-     - 198.3, 212.5, 232.7 ps
-     - 34.4 ps
+     - 212.2, 223.0, 237.0 ps
+     - 24.8 ps
    * - ``reg_clk``
      - SS
      - 65
-     - 66.4, 67.0, 67.5 ps
-     - 1.1 ps
+     - 69.8, 70.3, 70.6 ps
+     - 0.8 ps
    * - ``reg_clk``
      - FF
      - 65
-     - 38.8, 39.4, 39.9 ps
-     - 1.1 ps
+     - 40.6, 41.1, 41.5 ps
+     - 0.9 ps
 
-The memories' clock pins hang on the register tree and arrive from 32.6 ps
-before to 7.8 ps after the flops' mean at SS. Of the ``clk`` registers, 826
+The memories' clock pins hang on the register tree and arrive from 41.4 ps
+before to 10.6 ps after the flops' mean at SS. Of the ``clk`` registers, 826
 are on ungated branches and the rest behind one or two of the block's 488
 clock gates; the tree is balanced through the gates.
 
@@ -204,13 +205,13 @@ shortest and longest paths cover every register and memory clock pin.
      - TT
      - FF
    * - ``clk``, shortest to longest
-     - 276.1 to 345.6 ps
-     - 207.1 to 257.8 ps
-     - 167.3 to 210.1 ps
+     - 275.2 to 341.2 ps
+     - 203.4 to 254.5 ps
+     - 162.0 to 206.3 ps
    * - ``reg_clk``, shortest to longest
-     - 47.1 to 55.1 ps
-     - 35.4 to 41.6 ps
-     - 28.7 to 33.9 ps
+     - 49.0 to 56.2 ps
+     - 36.8 to 42.2 ps
+     - 29.9 to 34.3 ps
 
 The chip balances each clock pin against its own registers with the views'
 latency as the pin's insertion delay. Port budgets inside the block count from
@@ -219,8 +220,8 @@ interface paths with the tree included, so the chip's skew at the pin is timed
 at the top.
 
 Inside the block hold is repaired with a margin of 10 ps (``hold_margin`` in
-``flow/route.tcl``), and the routed base keeps +8.1 ps at FF in the router's
-extracted timing and +8.4 ps in sign-off's (``route-g3``, ``signoff-r12``). The chip's balancing moves only the interface
+``flow/route.tcl``), and the routed base keeps +8.3 ps at FF in the router's
+extracted timing and +8.4 ps in sign-off's (``route-g4``, ``signoff-g4``). The chip's balancing moves only the interface
 paths, which the views time. That margin is what the inner paths keep for a
 slower edge at the pin and for crosstalk, which neither the block's timing nor
 the views count, so the chip must not spend it.
@@ -267,24 +268,23 @@ Each revision has Liberty views at three corners, written by
      - clock to output, mean of 109 outputs
    * - SS
      - 0.63 V, 100 °C
-     - 1,058.9 ps
-     - 428.6 ps
+     - 1,027.6 ps
+     - 438.6 ps
    * - TT
      - 0.70 V, 25 °C
-     - 827.2 ps
-     - 309.1 ps
+     - 790.2 ps
+     - 315.2 ps
    * - FF
      - 0.77 V, 0 °C
-     - 702.8 ps
-     - 241.3 ps
+     - 676.2 ps
+     - 245.2 ps
 
-At SS the minimum period leaves 52.1 ps of the 1,111 ps period, the router's
-setup slack. The ECO revision's views (layout ``eco-layout-g3``, hand-off
-``handoff-g3``) give the same clock to output, 428.6, 309.1 and 241.3 ps at
-SS, TT and FF, and a minimum period of 1,077.2 ps at SS, its router's setup
-slack of 33.8 ps. Clock to output rose by about 40 ps against release 1.1's
-views with the tree's latency; their clock latencies were not compared
-between the revisions for this layout. Clock to output is read at an ideal clock edge and the smallest
+At SS the minimum period leaves 83.4 ps of the 1,111 ps period, the router's
+setup slack. The ECO revision's views (layout ``eco-layout-g4``, hand-off
+``handoff-g4``) give the same clock to output, 438.6, 315.2 and 245.2 ps at
+SS, TT and FF, and a minimum period of 1,056.3 ps at SS, its router's setup
+slack of 54.7 ps. Their ``clk`` latencies lie within 0.3 ps of the base's at
+every corner. Clock to output is read at an ideal clock edge and the smallest
 load of the table.
 
 The views are written so that they hold at the top:

@@ -74,6 +74,15 @@ The memory models return random contents at power-up and the complement of the
 stored word on a read that meets a write of the same word, so a use of such a
 read shows as a wrong residual in any full run.
 
+The extra bench ``tb/onega_cs_reset_tb.sv`` holds a survivor word on the
+port with ``out_tready`` low and asserts ``rst_n`` between two edges, eight
+times, four of them on an event's last word and four with ``out_tready``
+raised as the reset falls. At every edge with ``rst_n`` low, ``out_tvalid``,
+``cand_tready`` and ``rho_ready`` must be low and no word may move. It failed
+at the first edge in reset on the RTL before ``out_tvalid`` was gated by the
+reset. Sign-off runs it in the coverage and mutant checks of both
+configurations, outside a release only.
+
 ``make dist-sweep`` runs ``workload`` and ``clustered`` at every
 ``DIST_POSITIONS`` from 3 to 9 on a copy of the package, since the bench
 overrides no parameter.
@@ -271,3 +280,8 @@ Known weaknesses
   allows it in its idle window and checks the strip gates closed while the
   output stalls.
 - The scan and reset checks use cell functions without delays.
+- The locked testbench checks ``out_tvalid`` only from the fourth edge in
+  reset, and the extra bench that checks the first edge counts outside a
+  release only, so a release's sign-off alone would not catch a return of
+  that fault. The extra bench uses zero densities, so its words are the
+  candidates unchanged, and it does not reset while inputs are moving.

@@ -85,3 +85,15 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-24,bb24d17,drc-eco-r12-s2,DRC,,,,,0,,"signoff --only drc --seed 2, as drc-eco-r12-s1: pass, 0 markers beyond stock, 51,990 stock markers in 12 rules; with seed 1, 154 of 442 windows and 21 of the 83 touched windows (scripts/drc_windows.py --touched fails on the other 62); 2,890 s, 4.5 GB"
 2026-12-25,bb24d17,release-1.2,release,56.0,0.0,8.4,,0,20748,"make release in a clean clone of bb24d17 with build/ empty, on a replaced machine: both revisions rebuilt to GDS, own checks pass on both (enable slack +176.0/+123.9 ps); base SIGNOFF PASS with the release bars, 30 checks, 17 recorded figures equal, 69.77 mW, in 13,108 s (exceptions audits of 79 and 69 min in turn); the ECO's whole run stopped 9 min in for lack of time, so release 1.2 is not made; peak 25.5 GB; base routed DEF and netlist byte-identical to the working tree's rebuild; hand-off views byte-identical to views/"
 2026-12-25,06cd502,eco-j6,sign-off trial,,,,,,,"signoff run signoff/onega_cs_eco.toml -j 6 --release in the release clone (bb24d17), alone, under scripts/peak_memory.py; stopped after 44 min for the session's end: 17 checks passed (frozen, equiv in 1,274 s, lvs, slack, corners, coverage among them), none failed; both exception audits started together at 1,904 s; peak 35.8 GB at 1,324 s, 10 GB left available"
+2026-12-25,6bf4f8a,xb-reset-old,bench,,,,,,,"signoff --only bench,coverage on a copy of 2de521c (out_tvalid not gated by reset) with the extra bench tb/onega_cs_reset_tb.sv: coverage fails at round 0, first clk edge with rst_n low, out_tvalid 1 on an event's last word; the simulator through the whole bench gives 12 failures (8 rounds valid at the first edge in reset, 4 of them with the word taken)"
+2026-12-25,6bf4f8a,xb-reset-cov,bench,,,,,,,"signoff --only coverage with the extra bench on 6bf4f8a: pass, the bench passes its eight rounds (1,215 cycles); --only bench passes 16 of 16 (the locked bench; extra benches run in coverage and mutants)"
+2026-12-25,6bf4f8a,route-g4,detailed routing,83.4,0.0,8.3,9,0,,"global route leaves 9 gcell edges over the adjusted capacity by one track each, all with free tracks; base rebuilt from the scripts on the frozen floorplan after out_tvalid was gated by reset, eight threads, about five minutes from synthesis to GDS: 110,416 cells in flow/cell_count.py's count of the synthesized netlist, router's extracted timing; clock tree stage: mean latency 373.7 ps, skew 26.9 ps at SS; enable slack +171.7 ps setup at SS, +87.2 ps hold at FF; own checks, keep-out and supply feed pass"
+2026-12-25,6bf4f8a,eco-layout-g4,ECO layout,54.7,0.0,8.4,,0,,"ECO laid into route-g4 by flow/eco.tcl: patch of 111 cells in three attempts, repair 3 setup and 20 hold buffers; 134 added, 48 removed, 0 moved; pointer flops 1.7 and 2.0 um from their leaf drivers, chain hops 18.7 and 32.3 um; enable slack +171.5 ps; eco-checks, eco-cases, eco-frozen (rewritten, 49 entries) and eco-keepout-check pass"
+2026-12-25,19ad871,handoff-g4,hand-off views,,,,,,,"make handoff handoff-bad on route-g4 and eco-layout-g4, one corner per session: view checks and bad inputs pass, pin order unchanged; clk minimum period at SS 1,027.6 ps (base) and 1,056.3 ps (ECO), clock to output 438.6/315.2/245.2 ps at SS/TT/FF; copied into views/"
+2026-12-25,4d3abe0,ci-4d3abe0,CI,,,,,,,"env HOME= THREADS=4 bash .ci/run on a clean clone of 4d3abe0, beside the base whole run signoff-g4: 8 steps pass, 0 fail (sign-off function run 373 s with both extra benches, early run 327 s); the equivalence job of tools/ gives EQUIVALENT on the stitched netlist with out_tvalid gated"
+2026-12-25,81dc025,signoff-g4,sign-off,97.8,0.0,8.4,,0,20802,"whole run with --record on route-g4, six jobs, beside CI and drc-g4-s1/s2: SIGNOFF PASS, 29 checks, 4,218 s, peak 27.6 GB (scripts/peak_memory.py); out_tvalid's output budget met by +208.7 ps at SS from the reset synchronizer; power 69.88 mW; worst slew 0.229 ns; drop 1.24% VDD, 1.28% VSS (limit 1.5); mutants 96.7%/100% with both extra benches (90%/90% locked bench alone); coverage 99.8%/99.6%; 822,503 um of wire; clk port skew 14.6 ps"
+2026-12-25,81dc025,drc-g4-s1,DRC,,,,,0,,"signoff --only drc --seed 1 on route-g4, two cores, beside signoff-g4: pass, 0 markers beyond stock, 50,926 stock markers; 89 windows, 72 not drawn by signoff-g4; 1,955 s"
+2026-12-25,81dc025,drc-g4-s2,DRC,,,,,0,,"signoff --only drc --seed 2 on route-g4, as drc-g4-s1: pass, 0 markers beyond stock, 52,051 stock markers; 89 windows, 49 new; with signoff-g4 and drc-g4-s1, 210 of 442 windows (scripts/drc_windows.py)"
+2026-12-25,4d3abe0,signoff-eco-g4,sign-off,77.5,0.0,8.4,,0,20810,"whole run of the ECO configuration with --record on eco-layout-g4, six jobs, alone for its first 21 min and then beside drc-eco-g4-s1/s2: SIGNOFF PASS, 30 checks, 3,526 s, peak 34.7 GB at 571 s; equiv proves 25,626 registers; frozen passes, its except list allowing 2 clock-tree and 48 placement changes; 134 ECO cells; out_tvalid +208.5 ps of its output budget at SS; power 69.77 mW; worst slew 0.238 ns; drop 1.24% VDD, 1.28% VSS (limit 1.5); mutants 90%/90% (survivors 3, 18, 19); coverage 99.8%/99.6%; 825,331 um of wire"
+2026-12-25,4d3abe0,drc-eco-g4-s1,DRC,,,,,0,,"signoff --only drc --seed 1 on the ECO configuration (eco-layout-g4), two cores, beside signoff-eco-g4: pass, 0 markers beyond stock, 50,946 stock markers; the same 89 windows as drc-g4-s1; 1,783 s"
+2026-12-25,4d3abe0,drc-eco-g4-s2,DRC,,,,,0,,"signoff --only drc --seed 2, as drc-eco-g4-s1: pass, 0 markers beyond stock, 52,098 stock markers; 1,899 s; with signoff-eco-g4 and seed 1, 27 of the 68 windows that the ECO touches (134 cells, 276 nets rerouted; scripts/drc_windows.py --touched fails on the other 41)"
