@@ -97,3 +97,4 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-25,4d3abe0,signoff-eco-g4,sign-off,77.5,0.0,8.4,,0,20810,"whole run of the ECO configuration with --record on eco-layout-g4, six jobs, alone for its first 21 min and then beside drc-eco-g4-s1/s2: SIGNOFF PASS, 30 checks, 3,526 s, peak 34.7 GB at 571 s; equiv proves 25,626 registers; frozen passes, its except list allowing 2 clock-tree and 48 placement changes; 134 ECO cells; out_tvalid +208.5 ps of its output budget at SS; power 69.77 mW; worst slew 0.238 ns; drop 1.24% VDD, 1.28% VSS (limit 1.5); mutants 90%/90% (survivors 3, 18, 19); coverage 99.8%/99.6%; 825,331 um of wire"
 2026-12-25,4d3abe0,drc-eco-g4-s1,DRC,,,,,0,,"signoff --only drc --seed 1 on the ECO configuration (eco-layout-g4), two cores, beside signoff-eco-g4: pass, 0 markers beyond stock, 50,946 stock markers; the same 89 windows as drc-g4-s1; 1,783 s"
 2026-12-25,4d3abe0,drc-eco-g4-s2,DRC,,,,,0,,"signoff --only drc --seed 2, as drc-eco-g4-s1: pass, 0 markers beyond stock, 52,098 stock markers; 1,899 s; with signoff-eco-g4 and seed 1, 27 of the 68 windows that the ECO touches (134 cells, 276 nets rerouted; scripts/drc_windows.py --touched fails on the other 41)"
+2026-12-25,6989eb4,drc-eco-g4-s3-10,DRC,,,,,0,,"signoff --only drc --seed 3 to 10 on the ECO configuration (eco-layout-g4), eight runs of three cores, four at a time, after signoff-eco-g4: all pass, 0 markers beyond stock, 49,892 to 52,658 stock markers a run, 1,105 to 1,166 s each; with signoff-eco-g4 and seeds 1 and 2, 357 of 442 windows and 50 of the 68 windows that the ECO touches (scripts/drc_windows.py --touched fails on the other 18, first column 11 rows 4 to 8)"
