@@ -227,7 +227,8 @@ default draw and seeds 1 and 2, both layouts are drawn over 210 of the die's
 ``scripts/drc_windows.py --touched``), of which these three draws cover 27.
 Seeds 3 to 10 on the ECO configuration (``drc-eco-g4-s3-10``, about 19
 minutes each at three cores) bring it to 357 windows and 50 of the 68
-touched. Every run passes with no marker beyond stock.
+touched, and the same seeds on the base (``drc-g4-s3-10``) draw the same 357
+windows. Every run passes with no marker beyond stock.
 
 Failed or not checked
 ---------------------
@@ -235,8 +236,8 @@ Failed or not checked
 - No ``make release`` was run of this state, so the release bars (the record
   comparison among them) were not applied to these layouts.
 - 18 of the ECO's touched windows and 85 of the die's windows were not
-  drawn by sign-off's deck on the ECO, and 232 were not drawn on the base;
-  the router's check of the whole die stands in for them.
+  drawn by sign-off's deck on either layout; the router's check of the whole
+  die stands in for them.
 - The equivalence job of ``tools/`` ran on the stitched netlist in CI
   (``ci-4d3abe0``), not on the routed or ECO netlists.
 - The reset bench counts outside a release only, and it does not reset while

@@ -98,3 +98,5 @@ date,commit,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 2026-12-25,4d3abe0,drc-eco-g4-s1,DRC,,,,,0,,"signoff --only drc --seed 1 on the ECO configuration (eco-layout-g4), two cores, beside signoff-eco-g4: pass, 0 markers beyond stock, 50,946 stock markers; the same 89 windows as drc-g4-s1; 1,783 s"
 2026-12-25,4d3abe0,drc-eco-g4-s2,DRC,,,,,0,,"signoff --only drc --seed 2, as drc-eco-g4-s1: pass, 0 markers beyond stock, 52,098 stock markers; 1,899 s; with signoff-eco-g4 and seed 1, 27 of the 68 windows that the ECO touches (134 cells, 276 nets rerouted; scripts/drc_windows.py --touched fails on the other 41)"
 2026-12-25,6989eb4,drc-eco-g4-s3-10,DRC,,,,,0,,"signoff --only drc --seed 3 to 10 on the ECO configuration (eco-layout-g4), eight runs of three cores, four at a time, after signoff-eco-g4: all pass, 0 markers beyond stock, 49,892 to 52,658 stock markers a run, 1,105 to 1,166 s each; with signoff-eco-g4 and seeds 1 and 2, 357 of 442 windows and 50 of the 68 windows that the ECO touches (scripts/drc_windows.py --touched fails on the other 18, first column 11 rows 4 to 8)"
+2026-12-25,4386b6f,ci-4386b6f,CI,,,,,,,"env HOME= THREADS=4 bash .ci/run on a clean clone of 4386b6f, beside drc-g4-s3 to s6: 8 steps pass, 0 fail (sign-off function run 309 s, early run 297 s); the equivalence job of tools/ gives EQUIVALENT on the stitched netlist"
+2026-12-25,4386b6f,drc-g4-s3-10,DRC,,,,,0,,"signoff --only drc --seed 3 to 10 on route-g4: seeds 3 to 6 at two cores beside ci-4386b6f (1,633 to 1,713 s), 7 to 10 at three cores (1,078 to 1,123 s); all pass, 0 markers beyond stock, 49,788 to 52,643 stock markers a run; with signoff-g4 and seeds 1 and 2, 357 of 442 windows, the same windows as on the ECO (scripts/drc_windows.py)"
